@@ -1,0 +1,135 @@
+Design review
+=============
+
+The plan was reviewed twice before design work, from the requirements and the
+plan alone. The first review (R1 to R14) worked cases through the data path,
+the error paths and the budgets. The second (S1 to S5) took the resets, the
+abort and the transfers between the clocks further. Every fix is in the
+specification. The cover column names the bench run (``+test=NAME``), the
+model check or the flow check that shows the case.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 10 30 20
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Cover
+   * - R1
+     - Four consecutive samples a word: stage 5 (span 64) needs twiddles 64,
+       80, 96 and 112 at once from a single-port RAM, and the interval grows
+       to about 22,000 cycles.
+     - serious
+     - A word holds samples n, n + 512, n + 1024 and n + 1536, so the
+       butterflies issued together share one stored twiddle.
+     - ``workload`` (solve interval), ``model/check_schedule.py``
+   * - R2
+     - lambda captured at solve start changes under the last 500 quotients,
+       because the next load overlaps the regularized inverse.
+     - moderate
+     - Two configuration slots travel with their solves.
+     - ``workload`` (different settings per modem)
+   * - R3
+     - The exclusion flag needs storage beyond the load.
+     - moderate
+     - The flag zeroes the sample at the load and is not kept.
+     - ``cases`` (partial)
+   * - R4
+     - A partial probe leaves power-up X or another modem's sums in the bank.
+     - serious
+     - The load clears each word it reads, and both banks are swept after a
+       core reset.
+     - ``cases`` (partial), four-state simulation
+   * - R5
+     - The chip's divider skews ``cfg_clk``, a one-cycle pulse can be lost,
+       and in shift the divider halves ``cfg_clk``.
+     - serious
+     - Toggles across the clocks, 25 ps of skew in the uncertainty, the
+       divider bypassed in shift (integration notes).
+     - sign-off timing, ``resets``
+   * - R6
+     - Queue pointers behind a clock gate stay X after reset, because the
+       gate never opens.
+     - serious
+     - A group with reset values opens its gate during reset.
+     - four-state simulation
+   * - R7
+     - A lost probe holds every later request for ever.
+     - serious
+     - Abort of the head request and a status register.
+     - ``errors``
+   * - R8
+     - Full queue, twiddle access while busy, shift writing the macros, core
+       reset mid-set, mismatched or short current set.
+     - moderate
+     - SLVERR for the first two, ``ce_in`` low during shift, defined outcomes
+       for the rest.
+     - ``errors``, scan shift simulation
+   * - R9
+     - Window over every tap gives 0/0, and lambda = 0 with H = 0 a zero
+       divisor.
+     - minor
+     - Compare by multiplying, and a zero gain for a zero divisor.
+     - ``cases`` (extremes), model self-tests
+   * - R10
+     - A second beat for one subcarrier reads the word one edge before the
+       first beat's write lands, and one probe is lost.
+     - serious
+     - Same-address bypass from the sum register.
+     - ``cases`` (partial), accumulator unit test
+   * - R11
+     - A 15 um load band keeps 11 um of rows, under the 14 um tap rule.
+     - moderate
+     - No band, the load bus crosses psum1 on M6, a 65 um butterfly channel.
+     - ``scripts/check_floorplan.py``
+   * - R12
+     - twid rotated puts its M4 rails parallel to the M5 straps and leaves
+       4 um gaps.
+     - moderate
+     - twid unrotated and centred.
+     - ``scripts/check_floorplan.py``, sign-off grid
+   * - R13
+     - At 1.1 W/mm^2 a feed every 100 um fails 3% of drop.
+     - moderate
+     - Feed points on a 50 um grid, a requirement on the chip.
+     - sign-off ir
+   * - R14
+     - Butterfly count and scan_out constraints were open.
+     - minor
+     - The RTL accepts 1 to 4, every port has a delay in both modes.
+     - transform unit test, sign-off constrained
+   * - S1
+     - Aborting a partly summed request leaves its sums in the bank for the
+       next modem.
+     - serious
+     - After an abort the rest of the probe is dropped and the bank is swept
+       before reuse.
+     - ``errors`` (abort then a solve in the same bank)
+   * - S2
+     - A reset of one domain alone after an odd number of requests makes the
+       toggle and its copy differ, which raises a request nobody made.
+     - serious
+     - The receiving copy follows the toggle while either domain is in
+       reset, and each reset state reaches the other side first.
+     - ``resets``, control unit test
+   * - S3
+     - After a core reset the rest of an old current set is compounded as the
+       start of a new one.
+     - serious
+     - ``coef_in_*`` beats are dropped until the next ``coef_req_*``
+       handshake, and the MAC finishes older sets first.
+     - ``errors`` (core reset mid-set)
+   * - S4
+     - The head completes just before an abort arrives, and the abort removes
+       the next request.
+     - serious
+     - The abort carries the head's sequence number and is refused on a
+       mismatch.
+     - ``errors`` (stale abort)
+   * - S5
+     - A response held three core cycles is seen by two ``cfg_clk`` edges.
+     - moderate
+     - Responses are toggles too.
+     - control unit test (both phases)
