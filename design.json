@@ -6,7 +6,9 @@
     "rtl/sram_2048x39.sv",
     "rtl/sram_256x128.sv",
     "rtl/sram_256x32.sv",
+    "rtl/booth_multiplier.sv",
     "rtl/probe_accumulator.sv",
+    "rtl/butterfly.sv",
     "rtl/window_denoise.sv",
     "rtl/transform_engine.sv",
     "rtl/reciprocal_unit.sv",
@@ -18,24 +20,63 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "core_clk", "period_ns": 0.943, "target_ns": 0.943},
-    {"port": "cfg_clk", "period_ns": 1.886, "target_ns": 1.886}
+    {
+      "port": "core_clk",
+      "period_ns": 0.943,
+      "target_ns": 0.943
+    },
+    {
+      "port": "cfg_clk",
+      "period_ns": 1.886,
+      "target_ns": 1.886
+    }
   ],
-  "reset": {"port": "core_rst_n", "active": "low", "sync": true},
-  "more_resets": [{"port": "cfg_rst_n", "active": "low", "sync": true}],
+  "reset": {
+    "port": "core_rst_n",
+    "active": "low",
+    "sync": true
+  },
+  "more_resets": [
+    {
+      "port": "cfg_rst_n",
+      "active": "low",
+      "sync": true
+    }
+  ],
   "bench": {
     "top": "peq_solver_tb",
-    "files": ["tb/peq_solver_tb.sv"],
+    "files": [
+      "tb/peq_solver_tb.sv"
+    ],
     "inc": [],
-    "data": ["tests/cases"],
+    "data": [
+      "tests/cases"
+    ],
     "seconds": 40,
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload"
+    ]
   },
   "spec": "doc/specification.rst",
   "model": "model/peq_model.py",
-  "macros": ["fakeram7_2048x39", "fakeram_256x128", "fakeram7_256x32"],
+  "macros": [
+    "fakeram7_2048x39",
+    "fakeram_256x128",
+    "fakeram7_256x32"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/config.mk", "sdc": ["flow/constraints/func.sdc"]},
-  "goal": {"figure": "bench_solve_interval", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/config.mk",
+    "sdc": [
+      "flow/constraints/func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_solve_interval",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

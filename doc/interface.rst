@@ -356,7 +356,8 @@ caught this way. If ``probe_tvalid`` is low, the next beat starts a probe.
 After a core reset the block also accepts and drops ``coef_in_*`` beats
 until its next ``coef_req_*`` handshake. The MAC must finish or drop every
 set requested before that handshake, so that the first beat after it is
-beat 0 of the requested set.
+beat 0 of the requested set. A beat accepted in the cycle of the handshake
+already belongs to the requested set.
 
 A ``cfg_clk`` reset alone returns the configuration registers to their
 reset values and ends any access in progress without a response. A solve

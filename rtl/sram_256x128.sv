@@ -1,0 +1,22 @@
+// Single-port 256x128 SRAM on the kit macro fakeram_256x128
+module sram_256x128 (
+  input  logic         clk,
+  input  logic         scan_en,
+  input  logic         chip_enable,
+  input  logic         write_enable,
+  input  logic [7:0]  address,
+  input  logic [127:0]  write_data,
+  output logic [127:0] read_data
+);
+
+  // Chip enable is held low during shift so that scan never writes the array
+  fakeram_256x128 ram (
+    .clk    (clk),
+    .ce_in  (chip_enable & ~scan_en),
+    .we_in  (write_enable),
+    .addr_in(address),
+    .wd_in  (write_data),
+    .rd_out (read_data)
+  );
+
+endmodule

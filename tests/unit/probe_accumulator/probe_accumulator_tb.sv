@@ -1,0 +1,676 @@
+// Unit testbench of probe_accumulator against a beat-level scoreboard
+module probe_accumulator_tb;
+
+  logic clk = 1'b0;
+  always #1 clk = ~clk;
+
+  // Reset entry
+  logic rst_n;
+  logic reset;
+
+  reset_pipe #(.DEPTH(2)) reset_entry (
+    .clk    (clk),
+    .reset_n(rst_n),
+    .reset  (reset)
+  );
+
+  // Unit and banks
+  logic             probe_tvalid;
+  logic             probe_tready;
+  logic [43:0]      probe_tdata;
+  logic [7:0]       probe_tuser;
+  logic             probe_tlast;
+  logic             accumulate_start;
+  logic             accumulate_bank;
+  logic [7:0]       accumulate_modem;
+  logic [2:0]       accumulate_probes;
+  logic             accumulate_abort;
+  logic             accumulate_done;
+  logic             abort_done;
+  logic [2:0]       probes_summed;
+  logic             probe_dropped;
+  logic             accumulator_ready;
+  logic             resync_active;
+  logic             load_read;
+  logic             load_bank;
+  logic [10:0]      load_index;
+  logic             load_valid;
+  logic [38:0]      load_data;
+  logic [1:0]       psum_chip_enable;
+  logic [1:0]       psum_write_enable;
+  logic [1:0][10:0] psum_address;
+  logic [1:0][38:0] psum_write_data;
+  logic [1:0][38:0] psum_read_data;
+
+  probe_accumulator dut (
+    .clk              (clk),
+    .reset            (reset),
+    .scan_en          (1'b0),
+    .probe_tvalid     (probe_tvalid),
+    .probe_tready     (probe_tready),
+    .probe_tdata      (probe_tdata),
+    .probe_tuser      (probe_tuser),
+    .probe_tlast      (probe_tlast),
+    .accumulate_start (accumulate_start),
+    .accumulate_bank  (accumulate_bank),
+    .accumulate_modem (accumulate_modem),
+    .accumulate_probes(accumulate_probes),
+    .accumulate_abort (accumulate_abort),
+    .accumulate_done  (accumulate_done),
+    .abort_done       (abort_done),
+    .probes_summed    (probes_summed),
+    .probe_dropped    (probe_dropped),
+    .accumulator_ready(accumulator_ready),
+    .resync_active    (resync_active),
+    .load_read        (load_read),
+    .load_bank        (load_bank),
+    .load_index       (load_index),
+    .load_valid       (load_valid),
+    .load_data        (load_data),
+    .psum_chip_enable (psum_chip_enable),
+    .psum_write_enable(psum_write_enable),
+    .psum_address     (psum_address),
+    .psum_write_data  (psum_write_data),
+    .psum_read_data   (psum_read_data)
+  );
+
+  sram_2048x39 psum0 (
+    .clk         (clk),
+    .scan_en     (1'b0),
+    .chip_enable (psum_chip_enable[0]),
+    .write_enable(psum_write_enable[0]),
+    .address     (psum_address[0]),
+    .write_data  (psum_write_data[0]),
+    .read_data   (psum_read_data[0])
+  );
+
+  sram_2048x39 psum1 (
+    .clk         (clk),
+    .scan_en     (1'b0),
+    .chip_enable (psum_chip_enable[1]),
+    .write_enable(psum_write_enable[1]),
+    .address     (psum_address[1]),
+    .write_data  (psum_write_data[1]),
+    .read_data   (psum_read_data[1])
+  );
+
+  // Errors and counters
+  int errors = 0;
+  int cycle = 0;
+  int beats_summed = 0;
+  int bypass_uses = 0;
+  int saturations = 0;
+  int loads_checked = 0;
+
+  always @(posedge clk) begin
+    cycle <= cycle + 1;
+  end
+
+  function automatic void fail(string message);
+    errors++;
+    if (errors <= 20) begin
+      $display("ERROR cycle %0d: %s", cycle, message);
+    end
+  endfunction
+
+  // Beat stream
+  typedef struct packed {
+    logic [7:0]  modem;
+    logic        last;
+    logic        excluded;
+    logic [10:0] index;
+    logic [15:0] q;
+    logic [15:0] i;
+  } beat_t;
+
+  beat_t stream[$];
+  int    gap_percent = 30;
+  bit    hold_stream = 1'b0;
+  beat_t presented;
+  bit    took;
+
+  initial begin
+    probe_tvalid = 1'b0;
+    probe_tdata = '0;
+    probe_tuser = '0;
+    probe_tlast = 1'b0;
+    forever begin
+      @(negedge clk);
+      if (probe_tvalid && took) begin
+        probe_tvalid = 1'b0;
+      end
+      if (!probe_tvalid && !hold_stream && stream.size() > 0 && $urandom_range(99) >= gap_percent) begin
+        presented = stream.pop_front();
+        probe_tdata = {presented.excluded, presented.index, presented.q, presented.i};
+        probe_tuser = presented.modem;
+        probe_tlast = presented.last;
+        probe_tvalid = 1'b1;
+      end
+    end
+  end
+
+  function automatic logic [15:0] sample_value(int mode);
+    case (mode)
+      1: return $urandom_range(1) != 0 ? 16'h7fff : 16'h8000;
+      2: return 16'h7fff;
+      3: return 16'h8000;
+      default: return 16'($urandom);
+    endcase
+  endfunction
+
+  function automatic void push_beat(logic [7:0] modem, int index, logic last, int mode, int excluded_percent);
+    beat_t x;
+    x.modem = modem;
+    x.last = last;
+    x.excluded = $urandom_range(99) < excluded_percent;
+    x.index = 11'(index);
+    x.i = sample_value(mode);
+    x.q = sample_value(mode);
+    stream.push_back(x);
+  endfunction
+
+  function automatic void push_range(logic [7:0] modem, int first, int final_index, int mode, int excluded_percent);
+    for (int k = first; k <= final_index; k++) begin
+      push_beat(modem, k, k == final_index, mode, excluded_percent);
+    end
+  endfunction
+
+  // Same subcarrier back to back, then alternating pairs, with extreme values
+  function automatic void push_hazards(logic [7:0] modem, int count);
+    for (int n = 0; n < count; n++) begin
+      int k = $urandom_range(2047);
+      int j = $urandom_range(2047);
+      int mode = $urandom_range(3);
+      for (int r = 0; r < 6; r++) begin
+        push_beat(modem, k, 1'b0, mode, 1);
+      end
+      for (int r = 0; r < 6; r++) begin
+        push_beat(modem, r[0] ? j : k, 1'b0, mode, 1);
+      end
+    end
+    push_beat(modem, $urandom_range(2047), 1'b1, 0, 0);
+  endfunction
+
+  // Reference state
+  typedef enum {
+    REF_SWEEP,
+    REF_IDLE,
+    REF_ACTIVE,
+    REF_COMPLETE,
+    REF_ABORTING
+  } ref_state_t;
+
+  logic [38:0] model [2][2048];
+  ref_state_t  ref_state = REF_SWEEP;
+  int          ref_bank;
+  logic [7:0]  ref_modem;
+  int          ref_probes;
+  int          ref_summed;
+  bit          ref_resync;
+  bit          ref_abort_tail;
+  bit          ref_mid_probe;
+  int          dropped_expected = 0;
+  int          dropped_seen = 0;
+  int          done_seen = 0;
+  int          abort_done_seen = 0;
+  bit          pending_valid = 1'b0;
+  beat_t       pending;
+  bit          took_before = 1'b0;
+  logic        reset_before = 1'b0;
+
+  function automatic logic [18:0] saturate_add(logic [18:0] total, logic [15:0] sample);
+    int wide = int'($signed(total)) + int'($signed(sample));
+    if (wide > 262143) begin
+      saturations++;
+      return 19'h3ffff;
+    end
+    if (wide < -262144) begin
+      saturations++;
+      return 19'h40000;
+    end
+    return 19'(wide);
+  endfunction
+
+  function automatic logic [38:0] bank_word(int b, int k);
+    return b == 0 ? psum0.ram.mem[k] : psum1.ram.mem[k];
+  endfunction
+
+  function automatic void compare_bank(int b, string where);
+    int mismatches = 0;
+    for (int k = 0; k < 2048; k++) begin
+      if (bank_word(b, k) !== model[b][k]) begin
+        if (mismatches < 3) begin
+          fail($sformatf("%s: bank %0d word %0d is %h, expected %h", where, b, k, bank_word(b, k), model[b][k]));
+        end
+        mismatches++;
+      end
+    end
+    if (mismatches > 3) begin
+      fail($sformatf("%s: bank %0d has %0d wrong words", where, b, mismatches));
+    end
+  endfunction
+
+  function automatic void clear_model(int b);
+    for (int k = 0; k < 2048; k++) begin
+      model[b][k] = '0;
+    end
+  endfunction
+
+  // A beat is judged in the cycle after it was taken, with that cycle's abort, as the unit issues it
+  function automatic void judge(beat_t x);
+    bit discarding = ref_resync || ref_abort_tail;
+    if (ref_state == REF_ACTIVE && !discarding) begin
+      if (x.modem == ref_modem) begin
+        logic [38:0] w = model[ref_bank][x.index];
+        w[18:0] = saturate_add(w[18:0], x.i);
+        w[37:19] = saturate_add(w[37:19], x.q);
+        w[38] = w[38] | x.excluded;
+        model[ref_bank][x.index] = w;
+        beats_summed++;
+        if (x.last) begin
+          ref_summed++;
+          if (ref_summed == ref_probes) begin
+            ref_state = REF_COMPLETE;
+          end
+        end
+      end
+      else if (x.last) begin
+        dropped_expected++;
+      end
+    end
+    else if (discarding) begin
+      if (x.last) begin
+        ref_resync = 1'b0;
+        ref_abort_tail = 1'b0;
+      end
+    end
+    else if (ref_state != REF_ABORTING) begin
+      fail($sformatf("beat for subcarrier %0d taken with no request (state %s)", x.index, ref_state.name()));
+    end
+    ref_mid_probe = !x.last;
+  endfunction
+
+  always @(posedge clk) begin
+    // Handshake rules
+    took = probe_tvalid && probe_tready;
+    if (took && took_before) begin
+      fail("beats taken in two consecutive cycles");
+    end
+    took_before = took;
+    if (probe_tready && ((reset && reset_before) || ref_state == REF_SWEEP || ref_state == REF_ABORTING)) begin
+      fail($sformatf("probe_tready high in state %s", ref_state.name()));
+    end
+    if (dut.sum_ready && dut.stage_bypass) begin
+      bypass_uses++;
+    end
+
+    reset_before <= reset;
+    if (reset) begin
+      ref_state = REF_SWEEP;
+      ref_resync = 1'b0;
+      ref_abort_tail = 1'b0;
+      ref_mid_probe = 1'b0;
+      ref_summed = 0;
+      pending_valid = 1'b0;
+      clear_model(0);
+      clear_model(1);
+      if (accumulator_ready && reset_before) begin
+        fail("accumulator_ready high during reset");
+      end
+    end
+    else begin
+      if (ref_state == REF_SWEEP && accumulator_ready) begin
+        compare_bank(0, "after the reset sweep");
+        compare_bank(1, "after the reset sweep");
+        ref_resync = probe_tvalid;
+        ref_state = REF_IDLE;
+      end
+
+      if (accumulate_abort && ref_state == REF_ACTIVE) begin
+        ref_state = REF_ABORTING;
+        clear_model(ref_bank);
+      end
+
+      if (pending_valid) begin
+        judge(pending);
+      end
+      pending_valid = took;
+      pending = {probe_tuser, probe_tlast, probe_tdata[43], probe_tdata[42:32], probe_tdata[31:16], probe_tdata[15:0]};
+
+      if (accumulate_start) begin
+        if (ref_state != REF_IDLE) begin
+          fail("accumulate_start outside idle");
+        end
+        ref_state = REF_ACTIVE;
+        ref_bank = int'(accumulate_bank);
+        ref_modem = accumulate_modem;
+        ref_probes = int'(accumulate_probes);
+        ref_summed = 0;
+      end
+
+      if (accumulate_done) begin
+        done_seen++;
+        if (ref_state != REF_COMPLETE) begin
+          fail($sformatf("accumulate_done in state %s", ref_state.name()));
+        end
+        compare_bank(ref_bank, "at accumulate_done");
+        ref_state = REF_IDLE;
+      end
+
+      if (abort_done) begin
+        abort_done_seen++;
+        if (ref_state != REF_ABORTING) begin
+          fail($sformatf("abort_done in state %s", ref_state.name()));
+        end
+        compare_bank(ref_bank, "at abort_done");
+        ref_abort_tail = ref_mid_probe;
+        ref_state = REF_IDLE;
+      end
+
+      if (probe_dropped) begin
+        dropped_seen++;
+      end
+    end
+  end
+
+  // Engine side: load reads every second cycle
+  int    load_due[$];
+  int    load_word_bank[$];
+  int    load_word_index[$];
+  int    load_check_bank;
+  int    load_check_index;
+
+  always @(posedge clk) begin
+    if (reset) begin
+      load_due.delete();
+      load_word_bank.delete();
+      load_word_index.delete();
+    end
+    else begin
+      if (load_valid) begin
+        if (load_due.size() == 0 || load_due[0] != cycle) begin
+          fail("load_valid without a read three cycles earlier");
+        end
+        else begin
+          load_check_bank = load_word_bank.pop_front();
+          load_check_index = load_word_index.pop_front();
+          void'(load_due.pop_front());
+          if (load_data !== model[load_check_bank][load_check_index]) begin
+            fail($sformatf("load of bank %0d word %0d gave %h, expected %h", load_check_bank, load_check_index,
+                           load_data, model[load_check_bank][load_check_index]));
+          end
+          model[load_check_bank][load_check_index] = '0;
+          loads_checked++;
+        end
+      end
+      else if (load_due.size() > 0 && load_due[0] <= cycle) begin
+        fail("load_valid missing three cycles after load_read");
+        void'(load_due.pop_front());
+        void'(load_word_bank.pop_front());
+        void'(load_word_index.pop_front());
+      end
+      if (load_read) begin
+        load_due.push_back(cycle + 3);
+        load_word_bank.push_back(int'(load_bank));
+        load_word_index.push_back(int'(load_index));
+      end
+    end
+  end
+
+  // The engine is reset with the core, so the load stops at a reset
+  task automatic load_whole_bank(int b);
+    for (int k = 0; k < 2048 && rst_n && !reset; k++) begin
+      @(negedge clk);
+      load_read = 1'b1;
+      load_bank = 1'(b);
+      load_index = 11'(k);
+      @(negedge clk);
+      load_read = 1'b0;
+    end
+    repeat (6) @(negedge clk);
+  endtask
+
+  // Scheduler side
+  // Waits count from the request or abort, since a load may run while the pulse goes by
+  int done_target = 0;
+  int abort_target = 0;
+
+  task automatic start_request(int b, logic [7:0] modem, int probes);
+    @(negedge clk);
+    accumulate_start = 1'b1;
+    accumulate_bank = 1'(b);
+    accumulate_modem = modem;
+    accumulate_probes = 3'(probes);
+    done_target = done_seen + 1;
+    @(negedge clk);
+    accumulate_start = 1'b0;
+  endtask
+
+  task automatic abort_request();
+    @(negedge clk);
+    accumulate_abort = 1'b1;
+    abort_target = abort_done_seen + 1;
+    done_target = done_target - 1;
+    @(negedge clk);
+    accumulate_abort = 1'b0;
+  endtask
+
+  task automatic wait_ready();
+    int n = 0;
+    while (!accumulator_ready && n < 2200) begin
+      @(negedge clk);
+      n++;
+    end
+    if (!accumulator_ready) begin
+      fail("timed out waiting for accumulator_ready");
+    end
+  endtask
+
+  task automatic wait_done();
+    int n = 0;
+    while (done_seen < done_target && n < 40000) begin
+      @(negedge clk);
+      n++;
+    end
+    if (done_seen < done_target) begin
+      fail($sformatf("timed out waiting for accumulate_done (unit state %s, scoreboard %s, %0d of %0d probes, %0d beats queued)",
+                     dut.state.name(), ref_state.name(), ref_summed, ref_probes, stream.size()));
+    end
+  endtask
+
+  task automatic wait_abort_done();
+    int n = 0;
+    while (abort_done_seen < abort_target && n < 10000) begin
+      @(negedge clk);
+      n++;
+    end
+    if (abort_done_seen < abort_target) begin
+      fail($sformatf("timed out waiting for abort_done (unit state %s, scoreboard %s)", dut.state.name(), ref_state.name()));
+    end
+  endtask
+
+  task automatic wait_stream_idle();
+    int n = 0;
+    while ((stream.size() > 0 || probe_tvalid) && n < 40000) begin
+      @(negedge clk);
+      n++;
+    end
+    if (stream.size() > 0 || probe_tvalid) begin
+      fail("timed out waiting for the stream to drain");
+    end
+    repeat (8) @(negedge clk);
+  endtask
+
+  task automatic core_reset();
+    @(negedge clk);
+    rst_n = 1'b0;
+    repeat (16) @(negedge clk);
+    rst_n = 1'b1;
+  endtask
+
+  task automatic check_summed(int expected, string where);
+    if (int'(probes_summed) != expected) begin
+      fail($sformatf("%s: probes_summed %0d, expected %0d", where, probes_summed, expected));
+    end
+  endtask
+
+  task automatic check_bank_zero(int b, string where);
+    for (int k = 0; k < 2048; k++) begin
+      if (bank_word(b, k) !== '0) begin
+        fail($sformatf("%s: bank %0d word %0d not cleared", where, b, k));
+        break;
+      end
+    end
+  endtask
+
+  // Scenarios
+  initial begin
+    rst_n = 1'b1;
+    accumulate_start = 1'b0;
+    accumulate_bank = 1'b0;
+    accumulate_modem = '0;
+    accumulate_probes = '0;
+    accumulate_abort = 1'b0;
+    load_read = 1'b0;
+    load_bank = 1'b0;
+    load_index = '0;
+    for (int k = 0; k < 2048; k++) begin
+      psum0.ram.mem[k] = {7'($urandom), $urandom};
+      psum1.ram.mem[k] = {7'($urandom), $urandom};
+    end
+
+    // Power-up sweep over random bank contents
+    core_reset();
+    wait_ready();
+    if (resync_active) begin
+      fail("resync after a reset with probe_tvalid low");
+    end
+
+    // Four probes with a dropped one, hazards, a partial probe and saturation
+    start_request(0, 8'h21, 4);
+    push_range(8'h21, 0, 2047, 0, 2);
+    push_range(8'h33, 0, 300, 0, 0);
+    gap_percent = 0;
+    push_hazards(8'h21, 40);
+    wait_stream_idle();
+    check_summed(2, "after two probes");
+    gap_percent = 30;
+    push_range(8'h21, 74, 1973, 0, 0);
+    gap_percent = 10;
+    for (int n = 0; n < 30; n++) begin
+      push_beat(8'h21, 5, 1'b0, 2, 0);
+      push_beat(8'h21, 6, 1'b0, 3, 0);
+    end
+    push_beat(8'h21, 7, 1'b1, 1, 100);
+    wait_done();
+    gap_percent = 20;
+
+    // Next modem into the other bank while the engine loads the first
+    start_request(1, 8'h05, 2);
+    for (int n = 0; n < 2; n++) begin
+      for (int k = 0; k < 700; k++) begin
+        push_beat(($urandom_range(9) == 0) ? 8'h06 : 8'h05, $urandom_range(2047), 1'b0, 0, 1);
+      end
+      push_beat(8'h05, 2047, 1'b1, 0, 0);
+      push_range(8'h77, 10, 20, 0, 0);
+    end
+    load_whole_bank(0);
+    check_bank_zero(0, "after the load");
+    wait_done();
+    load_whole_bank(1);
+    check_bank_zero(1, "after the load");
+
+    // Abort in mid-probe, then a new request in the same bank
+    start_request(0, 8'h44, 3);
+    push_range(8'h44, 0, 2047, 0, 0);
+    push_range(8'h44, 0, 999, 0, 0);
+    stream.pop_back();
+    push_beat(8'h44, 999, 1'b0, 0, 0);
+    wait_stream_idle();
+    check_summed(1, "before the abort");
+    hold_stream = 1'b1;
+    push_range(8'h44, 1000, 2047, 0, 0);
+    abort_request();
+    repeat (20) @(negedge clk);
+    hold_stream = 1'b0;
+    wait_abort_done();
+    start_request(0, 8'h44, 1);
+    push_range(8'h44, 100, 200, 0, 0);
+    wait_done();
+
+    // Abort on a probe boundary while the other bank loads
+    start_request(1, 8'h45, 2);
+    push_range(8'h45, 0, 511, 0, 0);
+    wait_stream_idle();
+    fork
+      abort_request();
+      load_whole_bank(0);
+    join
+    wait_abort_done();
+    start_request(1, 8'h45, 1);
+    push_range(8'h45, 600, 700, 0, 0);
+    wait_done();
+    load_whole_bank(1);
+
+    // Reset in mid-probe with the sender still valid: resync drops the rest of the probe
+    start_request(0, 8'h09, 2);
+    push_range(8'h09, 0, 2047, 0, 0);
+    push_range(8'h09, 0, 2047, 0, 0);
+    fork
+      load_whole_bank(1);
+      begin
+        repeat (1500) @(negedge clk);
+        core_reset();
+      end
+    join
+    if (accumulator_ready) begin
+      fail("accumulator_ready high right after reset");
+    end
+    wait_ready();
+    @(negedge clk);
+    if (!resync_active) begin
+      fail("no resync after a reset in mid-probe");
+    end
+    start_request(0, 8'h09, 1);
+    wait_done();
+    if (resync_active) begin
+      fail("resync still active after the tail was dropped");
+    end
+    wait_stream_idle();
+
+    // Reset with the stream idle: the first beat starts a probe
+    core_reset();
+    wait_ready();
+    @(negedge clk);
+    if (resync_active) begin
+      fail("resync after a reset with probe_tvalid low");
+    end
+    start_request(1, 8'h10, 1);
+    gap_percent = 0;
+    push_hazards(8'h10, 30);
+    wait_done();
+
+    wait_stream_idle();
+    if (dropped_seen != dropped_expected) begin
+      fail($sformatf("probe_dropped pulsed %0d times, expected %0d", dropped_seen, dropped_expected));
+    end
+    if (bypass_uses < 100 || saturations < 100 || loads_checked < 8000) begin
+      fail($sformatf("weak coverage: %0d bypasses, %0d saturations, %0d loads", bypass_uses, saturations, loads_checked));
+    end
+    $display("cycles %0d, beats summed %0d, bypasses %0d, saturations %0d, loads %0d, dropped probes %0d",
+             cycle, beats_summed, bypass_uses, saturations, loads_checked, dropped_seen);
+    if (errors == 0) begin
+      $display("PASS probe_accumulator");
+      $finish;
+    end
+    else begin
+      $fatal(1, "FAIL probe_accumulator: %0d errors", errors);
+    end
+  end
+
+  initial begin
+    #2000000;
+    $fatal(1, "FAIL probe_accumulator: time-out");
+  end
+
+endmodule
