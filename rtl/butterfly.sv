@@ -1,17 +1,16 @@
 // Radix-2 butterfly shared by the inverse (DIF, scaled) and forward (DIT,
 // saturating) transforms. Operands enter the pre stage, which forms the four
 // multiplier inputs so that every twiddle sign and octant rotation is taken
-// from the operands and never from the twiddle. The products are split on the
-// twiddle byte boundary to keep each multiplier inside one cycle, then summed,
-// added in two steps, rounded, and combined with the other operand in the
-// final stage. Every butterfly keeps its own copy of the twiddle.
+// from the operands and never from the twiddle. Each butterfly keeps its own
+// twiddle as radix-4 Booth digits, the multiply stage sums both products of a
+// component in carry-save form, and the add stage resolves them before the
+// result is rounded and combined with the other operand in the final stage.
 module butterfly (
   input  logic               clk,
   input  logic               scan_en,
   input  logic               inverse,
   input  logic               pre_enable,
   input  logic               multiply_enable,
-  input  logic               partial_enable,
   input  logic               add_enable,
   input  logic               round_enable,
   input  logic               rotate,
@@ -47,10 +46,10 @@ module butterfly (
   logic signed [16:0] v_i;
   logic signed [16:0] u_q;
   logic signed [16:0] v_q;
-  logic signed [16:0] sum_i;
-  logic signed [16:0] sum_q;
-  logic signed [18:0] half_i;
-  logic signed [18:0] half_q;
+  logic               odd_i;
+  logic               odd_q;
+  logic signed [17:0] half_i;
+  logic signed [17:0] half_q;
   logic [31:0]        pass_a;
 
   assign a_i = a[15:0];
@@ -102,11 +101,12 @@ module butterfly (
     endcase
   end
 
-  assign sum_i = 17'(a_i) + 17'(b_i);
-  assign sum_q = 17'(a_q) + 17'(b_q);
-  assign half_i = 19'(sum_i >>> 1) + 19'($signed({1'b0, sum_i[0] & sum_i[1]}));
-  assign half_q = 19'(sum_q >>> 1) + 19'($signed({1'b0, sum_q[0] & sum_q[1]}));
-  assign pass_a = inverse ? {saturate(half_q), saturate(half_i)} : a;
+  // (a + b) / 2 half to even is (a + b + bit 1 of the sum) / 2, which always fits 16 bits.
+  assign odd_i = a_i[1] ^ b_i[1] ^ (a_i[0] & b_i[0]);
+  assign odd_q = a_q[1] ^ b_q[1] ^ (a_q[0] & b_q[0]);
+  assign half_i = 18'(a_i) + 18'(b_i) + 18'(odd_i);
+  assign half_q = 18'(a_q) + 18'(b_q) + 18'(odd_q);
+  assign pass_a = inverse ? {half_q[16:1], half_i[16:1]} : a;
 
   logic               pre_clock;
   logic signed [16:0] pre_u_i;
@@ -130,44 +130,90 @@ module butterfly (
     pre_a <= pass_a;
   end
 
-  // Twiddle select: octant swap and the fixed W^256
-  logic signed [15:0] twiddle_x;
-  logic signed [15:0] twiddle_y;
+  // Twiddle select and radix-4 Booth digits, one set per butterfly
+  // A digit is (one, two, negative) from twiddle bits 2d+1, 2d and 2d-1.
+  logic [15:0] select_x;
+  logic [15:0] select_y;
 
-  always_ff @(posedge pre_clock) begin
+  always_comb begin
     if (twiddle_fixed) begin
-      twiddle_x <= 16'sd23170;
-      twiddle_y <= 16'sd23170;
+      select_x = 16'd23170;
+      select_y = 16'd23170;
     end else if (twiddle_swap) begin
-      twiddle_x <= twiddle_word[31:16];
-      twiddle_y <= twiddle_word[15:0];
+      select_x = twiddle_word[31:16];
+      select_y = twiddle_word[15:0];
     end else begin
-      twiddle_x <= twiddle_word[15:0];
-      twiddle_y <= twiddle_word[31:16];
+      select_x = twiddle_word[15:0];
+      select_y = twiddle_word[31:16];
     end
   end
 
-  // Multiply stage
-  logic signed [7:0]  x_high;
-  logic signed [8:0]  x_low;
-  logic signed [7:0]  y_high;
-  logic signed [8:0]  y_low;
+  function automatic logic [23:0] booth_digits(input logic [15:0] twiddle);
+    logic [16:0] bits;
+    bits = {twiddle, 1'b0};
+    for (int d = 0; d < 8; d++) begin
+      booth_digits[d] = bits[2*d+1] ^ bits[2*d];
+      booth_digits[8+d] = (bits[2*d+2] & ~bits[2*d+1] & ~bits[2*d]) | (~bits[2*d+2] & bits[2*d+1] & bits[2*d]);
+      booth_digits[16+d] = bits[2*d+2];
+    end
+  endfunction
 
-  assign x_high = twiddle_x[15:8];
-  assign x_low = $signed({1'b0, twiddle_x[7:0]});
-  assign y_high = twiddle_y[15:8];
-  assign y_low = $signed({1'b0, twiddle_y[7:0]});
+  logic [23:0] digits_x;
+  logic [23:0] digits_y;
 
-  logic               multiply_clock;
-  logic signed [24:0] ui_xh;
-  logic signed [24:0] ui_xl;
-  logic signed [24:0] vi_yh;
-  logic signed [24:0] vi_yl;
-  logic signed [24:0] uq_xh;
-  logic signed [24:0] uq_xl;
-  logic signed [24:0] vq_yh;
-  logic signed [24:0] vq_yl;
-  logic [31:0]        multiply_a;
+  always_ff @(posedge pre_clock) begin
+    digits_x <= booth_digits(select_x);
+    digits_y <= booth_digits(select_y);
+  end
+
+  // Multiply stage: u x + v y for I and Q as two carry-save rows each
+  function automatic logic [67:0] compress(input logic [33:0] x, input logic [33:0] y, input logic [33:0] z);
+    compress = {((x & y) | (x & z) | (y & z)) << 1, x ^ y ^ z};
+  endfunction
+
+  // Negative digits invert their row, and the +1 of both products goes into one correction row.
+  function automatic logic [67:0] product_pair(input logic signed [16:0] u, input logic [23:0] x,
+                                               input logic signed [16:0] v, input logic [23:0] y);
+    logic [33:0] rows [17];
+    logic [33:0] level1 [12];
+    logic [33:0] level2 [8];
+    logic [33:0] level3 [6];
+    logic [33:0] level4 [4];
+    logic [33:0] level5 [3];
+    logic [33:0] wide_u;
+    logic [33:0] wide_v;
+    wide_u = 34'(u);
+    wide_v = 34'(v);
+    rows[16] = '0;
+    for (int d = 0; d < 8; d++) begin
+      rows[d] = ((({34{x[d]}} & wide_u) | ({34{x[8+d]}} & (wide_u << 1))) ^ {34{x[16+d]}}) << (2 * d);
+      rows[8+d] = ((({34{y[d]}} & wide_v) | ({34{y[8+d]}} & (wide_v << 1))) ^ {34{y[16+d]}}) << (2 * d);
+      rows[16][2*d] = x[16+d] ^ y[16+d];
+      rows[16][2*d+1] = x[16+d] & y[16+d];
+    end
+    for (int g = 0; g < 5; g++)
+      {level1[2*g+1], level1[2*g]} = compress(rows[3*g], rows[3*g+1], rows[3*g+2]);
+    level1[10] = rows[15];
+    level1[11] = rows[16];
+    for (int g = 0; g < 4; g++)
+      {level2[2*g+1], level2[2*g]} = compress(level1[3*g], level1[3*g+1], level1[3*g+2]);
+    for (int g = 0; g < 2; g++)
+      {level3[2*g+1], level3[2*g]} = compress(level2[3*g], level2[3*g+1], level2[3*g+2]);
+    level3[4] = level2[6];
+    level3[5] = level2[7];
+    for (int g = 0; g < 2; g++)
+      {level4[2*g+1], level4[2*g]} = compress(level3[3*g], level3[3*g+1], level3[3*g+2]);
+    {level5[1], level5[0]} = compress(level4[0], level4[1], level4[2]);
+    level5[2] = level4[3];
+    return compress(level5[0], level5[1], level5[2]);
+  endfunction
+
+  logic        multiply_clock;
+  logic [33:0] row_sum_i;
+  logic [33:0] row_carry_i;
+  logic [33:0] row_sum_q;
+  logic [33:0] row_carry_q;
+  logic [31:0] multiply_a;
 
   clock_gate multiply_gate (
     .clk         (clk),
@@ -177,46 +223,17 @@ module butterfly (
   );
 
   always_ff @(posedge multiply_clock) begin
-    ui_xh <= pre_u_i * x_high;
-    ui_xl <= pre_u_i * x_low;
-    vi_yh <= pre_v_i * y_high;
-    vi_yl <= pre_v_i * y_low;
-    uq_xh <= pre_u_q * x_high;
-    uq_xl <= pre_u_q * x_low;
-    vq_yh <= pre_v_q * y_high;
-    vq_yl <= pre_v_q * y_low;
+    {row_carry_i, row_sum_i} <= product_pair(pre_u_i, digits_x, pre_v_i, digits_y);
+    {row_carry_q, row_sum_q} <= product_pair(pre_u_q, digits_x, pre_v_q, digits_y);
     multiply_a <= pre_a;
   end
 
-  // Partial sums of the high and low twiddle bytes
-  logic               partial_clock;
-  logic signed [25:0] high_i;
-  logic signed [25:0] low_i;
-  logic signed [25:0] high_q;
-  logic signed [25:0] low_q;
-  logic [31:0]        partial_a;
-
-  clock_gate partial_gate (
-    .clk         (clk),
-    .enable      (partial_enable),
-    .test_enable (scan_en),
-    .gated_clk   (partial_clock)
-  );
-
-  always_ff @(posedge partial_clock) begin
-    high_i <= 26'(ui_xh) + 26'(vi_yh);
-    low_i <= 26'(ui_xl) + 26'(vi_yl);
-    high_q <= 26'(uq_xh) + 26'(vq_yh);
-    low_q <= 26'(uq_xl) + 26'(vq_yl);
-    partial_a <= multiply_a;
-  end
-
   // Add stage, keeping bits 33:14 and whether any bit below is set
-  logic signed [33:0] product_i;
-  logic signed [33:0] product_q;
+  logic [33:0] product_i;
+  logic [33:0] product_q;
 
-  assign product_i = (34'(high_i) <<< 8) + 34'(low_i);
-  assign product_q = (34'(high_q) <<< 8) + 34'(low_q);
+  assign product_i = row_sum_i + row_carry_i;
+  assign product_q = row_sum_q + row_carry_q;
 
   logic               add_clock;
   logic signed [19:0] add_i;
@@ -237,7 +254,7 @@ module butterfly (
     add_q <= product_q[33:14];
     sticky_i <= |product_i[13:0];
     sticky_q <= |product_q[13:0];
-    add_a <= partial_a;
+    add_a <= multiply_a;
   end
 
   // Round stage, half to even: by 2^16 and saturated (inverse), by 2^15 (forward)
@@ -283,23 +300,26 @@ module butterfly (
   end
 
   // Final stage, with the window and denoise zeroing of the forward operands
-  logic signed [15:0] kept_a_i;
-  logic signed [15:0] kept_a_q;
-  logic signed [17:0] kept_t_i;
-  logic signed [17:0] kept_t_q;
+  // The zero flags select among finished results, so they stay out of the adders.
+  logic signed [15:0] round_a_i;
+  logic signed [15:0] round_a_q;
 
-  assign kept_a_i = zero_a ? 16'sd0 : round_a[15:0];
-  assign kept_a_q = zero_a ? 16'sd0 : round_a[31:16];
-  assign kept_t_i = zero_b ? 18'sd0 : round_i;
-  assign kept_t_q = zero_b ? 18'sd0 : round_q;
+  assign round_a_i = round_a[15:0];
+  assign round_a_q = round_a[31:16];
 
   always_comb begin
     if (inverse) begin
       a_out = round_a;
       b_out = {round_q[15:0], round_i[15:0]};
+    end else if (zero_b) begin
+      a_out = zero_a ? 32'd0 : round_a;
+      b_out = zero_a ? 32'd0 : round_a;
+    end else if (zero_a) begin
+      a_out = {saturate(19'(round_q)), saturate(19'(round_i))};
+      b_out = {saturate(-19'(round_q)), saturate(-19'(round_i))};
     end else begin
-      a_out = {saturate(19'(kept_a_q) + 19'(kept_t_q)), saturate(19'(kept_a_i) + 19'(kept_t_i))};
-      b_out = {saturate(19'(kept_a_q) - 19'(kept_t_q)), saturate(19'(kept_a_i) - 19'(kept_t_i))};
+      a_out = {saturate(19'(round_a_q) + 19'(round_q)), saturate(19'(round_a_i) + 19'(round_i))};
+      b_out = {saturate(19'(round_a_q) - 19'(round_q)), saturate(19'(round_a_i) - 19'(round_i))};
     end
   end
 

@@ -345,8 +345,8 @@ module transform_engine #(
   assign load_sample = load_data[38] ? 32'd0 : {scale(load_data[37:19], load_shift), scale(load_data[18:0], load_shift)};
 
   // Beat pipeline: tag[n] travels with the data n cycles after the read
-  beat_t      tag [1:8];
-  logic [8:1] tag_valid;
+  beat_t      tag [1:7];
+  logic [7:1] tag_valid;
   beat_t      load_beat;
   logic       busy;
 
@@ -371,10 +371,14 @@ module transform_engine #(
     end
   end
 
+  beat_t operand_beat;
+
+  assign operand_beat = (load_inject | load_second) ? load_beat : tag[1];
+
   always_ff @(posedge clk) begin
     tag[1] <= beat;
-    tag[2] <= (load_inject | load_second) ? load_beat : tag[1];
-    for (int n = 3; n <= 8; n++)
+    tag[2] <= operand_beat;
+    for (int n = 3; n <= 7; n++)
       tag[n] <= tag[n - 1];
   end
 
@@ -382,7 +386,7 @@ module transform_engine #(
     if (reset)
       tag_valid <= '0;
     else
-      tag_valid <= {tag_valid[7:2], tag_valid[1] | load_inject | load_second, state == ISSUE};
+      tag_valid <= {tag_valid[6:2], tag_valid[1] | load_inject | load_second, state == ISSUE};
   end
 
   assign busy = (|tag_valid) | load_second;
@@ -544,25 +548,41 @@ module transform_engine #(
   logic                         zero_b;
 
   for (genvar k = 0; k < BUTTERFLIES; k++) begin : butterflies
-    logic [1:0] slot;
+    logic       odd_slot;
+    logic [1:0] next_slot;
+    logic [3:0] a_select;
+    logic [7:0] b_select;
 
-    assign slot = tag[2].lane[k];
+    assign odd_slot = tag[2].lane[k][0];
+    assign next_slot = operand_beat.lane[k];
+
+    // Operand selects are decoded a cycle early as one-hot registers, because they fan out to every operand bit.
+    always_ff @(posedge clk) begin
+      a_select <= '0;
+      b_select <= '0;
+      if (!single) begin
+        a_select[next_slot] <= 1'b1;
+        b_select[{1'b1, next_slot}] <= 1'b1;
+      end else if (span_1024) begin
+        a_select[{1'b0, next_slot[0]}] <= 1'b1;
+        b_select[{2'b01, next_slot[0]}] <= 1'b1;
+      end else begin
+        a_select[{next_slot[0], 1'b0}] <= 1'b1;
+        b_select[{1'b0, next_slot[0], 1'b1}] <= 1'b1;
+      end
+    end
 
     always_comb begin
-      if (!single) begin
-        butterfly_a[k] = operand_a[slot];
-        butterfly_b[k] = operand_b[slot];
-      end else if (span_1024) begin
-        butterfly_a[k] = operand_a[{1'b0, slot[0]}];
-        butterfly_b[k] = operand_a[{1'b1, slot[0]}];
-      end else begin
-        butterfly_a[k] = operand_a[{slot[0], 1'b0}];
-        butterfly_b[k] = operand_a[{slot[0], 1'b1}];
+      butterfly_a[k] = '0;
+      butterfly_b[k] = '0;
+      for (int lane = 0; lane < 4; lane++) begin
+        butterfly_a[k] |= {32{a_select[lane]}} & operand_a[lane];
+        butterfly_b[k] |= ({32{b_select[lane]}} & operand_a[lane]) | ({32{b_select[4+lane]}} & operand_b[lane]);
       end
     end
 
     // The second butterfly of a span-1024 word uses W^(k+512) = j W^k from the same word.
-    assign butterfly_rotate[k] = tag[2].rotate ^ (span_1024 & slot[0]);
+    assign butterfly_rotate[k] = tag[2].rotate ^ (span_1024 & odd_slot);
 
     butterfly unit_butterfly (
       .clk             (clk),
@@ -570,9 +590,8 @@ module transform_engine #(
       .inverse         (inverse),
       .pre_enable      (tag_valid[2] & tag[2].active[k]),
       .multiply_enable (tag_valid[3] & tag[3].active[k]),
-      .partial_enable  (tag_valid[4] & tag[4].active[k]),
-      .add_enable      (tag_valid[5] & tag[5].active[k]),
-      .round_enable    (tag_valid[6] & tag[6].active[k]),
+      .add_enable      (tag_valid[4] & tag[4].active[k]),
+      .round_enable    (tag_valid[5] & tag[5].active[k]),
       .rotate          (butterfly_rotate[k]),
       .a               (butterfly_a[k]),
       .b               (butterfly_b[k]),
@@ -596,31 +615,41 @@ module transform_engine #(
   logic [31:0]      word_a [4];
   logic [31:0]      word_b [4];
 
-  always_comb begin
-    result_a_enable = '0;
-    result_b_enable = '0;
-    result_a_next = {4{result_a[0]}};
-    result_b_next = {4{result_b[0]}};
+  // Lane sources, registered one-hot a cycle ahead like the operand selects
+  logic [3:0][2*BUTTERFLIES-1:0] word_a_source;
+  logic [3:0][BUTTERFLIES-1:0]   word_b_source;
+
+  always_ff @(posedge clk) begin
+    word_a_source <= '0;
+    word_b_source <= '0;
     for (int k = 0; k < BUTTERFLIES; k++) begin
       logic [1:0] slot;
-      slot = tag[7].lane[k];
-      if (tag_valid[7] && tag[7].active[k]) begin
+      slot = tag[5].lane[k];
+      if (tag_valid[5] && tag[5].active[k]) begin
         if (!single) begin
-          result_a_enable[slot] = 1'b1;
-          result_a_next[slot] = result_a[k];
-          result_b_enable[slot] = 1'b1;
-          result_b_next[slot] = result_b[k];
+          word_a_source[slot][k] <= 1'b1;
+          word_b_source[slot][k] <= 1'b1;
         end else if (span_1024) begin
-          result_a_enable[{1'b0, slot[0]}] = 1'b1;
-          result_a_next[{1'b0, slot[0]}] = result_a[k];
-          result_a_enable[{1'b1, slot[0]}] = 1'b1;
-          result_a_next[{1'b1, slot[0]}] = result_b[k];
+          word_a_source[{1'b0, slot[0]}][k] <= 1'b1;
+          word_a_source[{1'b1, slot[0]}][BUTTERFLIES + k] <= 1'b1;
         end else begin
-          result_a_enable[{slot[0], 1'b0}] = 1'b1;
-          result_a_next[{slot[0], 1'b0}] = result_a[k];
-          result_a_enable[{slot[0], 1'b1}] = 1'b1;
-          result_a_next[{slot[0], 1'b1}] = result_b[k];
+          word_a_source[{slot[0], 1'b0}][k] <= 1'b1;
+          word_a_source[{slot[0], 1'b1}][BUTTERFLIES + k] <= 1'b1;
         end
+      end
+    end
+  end
+
+  always_comb begin
+    result_a_next = '0;
+    result_b_next = '0;
+    for (int lane = 0; lane < 4; lane++) begin
+      result_a_enable[lane] = |word_a_source[lane];
+      result_b_enable[lane] = |word_b_source[lane];
+      for (int k = 0; k < BUTTERFLIES; k++) begin
+        result_a_next[lane] |= {32{word_a_source[lane][k]}} & result_a[k];
+        result_a_next[lane] |= {32{word_a_source[lane][BUTTERFLIES + k]}} & result_b[k];
+        result_b_next[lane] |= {32{word_b_source[lane][k]}} & result_b[k];
       end
     end
   end
@@ -656,7 +685,7 @@ module transform_engine #(
   // Window and denoise
   logic [1:0] collect_lane;
 
-  assign collect_lane = tag[8].phase;
+  assign collect_lane = tag[7].phase;
 
   window_denoise window (
     .clk              (clk),
@@ -666,12 +695,12 @@ module transform_engine #(
     .window_start     (solve_window_start),
     .window_length    (solve_window_length),
     .denoise_multiple (solve_denoise),
-    .statistics_valid (tag_valid[8] & collect_stage),
-    .statistics_last  (tag[8].final_beat),
+    .statistics_valid (tag_valid[7] & collect_stage),
+    .statistics_last  (tag[7].final_beat),
     .statistics_a     (word_a[collect_lane]),
     .statistics_b     (word_b[collect_lane]),
-    .statistics_tap_a (bit_reverse({tag[8].phase, tag[8].word})),
-    .statistics_tap_b (bit_reverse({tag[8].phase, tag[8].word | 9'd1})),
+    .statistics_tap_a (bit_reverse({tag[7].phase, tag[7].word})),
+    .statistics_tap_b (bit_reverse({tag[7].phase, tag[7].word | 9'd1})),
     .zero_valid       (tag_valid[2] & zero_stage),
     .zero_sample_a    (butterfly_a[0]),
     .zero_sample_b    (butterfly_b[0]),
@@ -697,15 +726,15 @@ module transform_engine #(
 
   assign issue_parity = ^beat.word;
   assign read_partner = beat.word | span_bit;
-  assign write_parity = ^tag[8].word;
-  assign write_partner = tag[8].word | span_bit;
+  assign write_parity = ^tag[7].word;
+  assign write_partner = tag[7].word | span_bit;
   assign result_parity = ^result_index[8:0];
 
   for (genvar m = 0; m < 2; m++) begin : macro_ports
     assign engine_read[m] = (state == ISSUE) & beat.first & (!single | (issue_parity == m));
-    assign engine_write[m] = tag_valid[8] & tag[8].last & (!single | (write_parity == m));
+    assign engine_write[m] = tag_valid[7] & tag[7].last & (!single | (write_parity == m));
     assign read_address[m] = (issue_parity == m) ? beat.word[8:1] : read_partner[8:1];
-    assign write_address[m] = (write_parity == m) ? tag[8].word[8:1] : write_partner[8:1];
+    assign write_address[m] = (write_parity == m) ? tag[7].word[8:1] : write_partner[8:1];
     assign write_word[m] = (write_parity == m) ? {word_a[3], word_a[2], word_a[1], word_a[0]} : {word_b[3], word_b[2], word_b[1], word_b[0]};
     assign result_access[m] = result_read & (result_parity == m);
   end

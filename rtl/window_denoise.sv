@@ -135,9 +135,7 @@ module window_denoise (
 
   function automatic logic [31:0] power_of(input logic [30:0] outer_i, input logic [30:0] outer_q,
                                            input logic [15:0] cross_i, input logic [15:0] cross_q);
-    logic signed [16:0] cross_sum;
-    cross_sum = 17'($signed(cross_i)) + 17'($signed(cross_q));
-    return 32'(outer_i) + 32'(outer_q) + 32'(cross_sum <<< 9);
+    return 32'(outer_i) + 32'(outer_q) + (32'($signed(cross_i)) << 9) + (32'($signed(cross_q)) << 9);
   endfunction
 
   logic        power_clock;
@@ -391,21 +389,14 @@ module window_denoise (
     threshold <= (state == SATURATE) ? 32'hffff_ffff : {work[34:4], quotient_bit};
   end
 
-  // Zero flags, five cycles after the samples, to meet the butterfly's final stage
-  logic zero_early_a;
-  logic zero_early_b;
-
+  // Zero flags, four cycles after the samples
   always_ff @(posedge clk) begin
     if (reset) begin
-      zero_early_a <= 1'b0;
-      zero_early_b <= 1'b0;
       zero_a <= 1'b0;
       zero_b <= 1'b0;
     end else begin
-      zero_early_a <= power_valid & ~power_collect & (outside_a | (denoise_active & (power_a <= threshold)));
-      zero_early_b <= power_valid & ~power_collect & (outside_b | (denoise_active & (power_b <= threshold)));
-      zero_a <= zero_early_a;
-      zero_b <= zero_early_b;
+      zero_a <= power_valid & ~power_collect & (outside_a | (denoise_active & (power_a <= threshold)));
+      zero_b <= power_valid & ~power_collect & (outside_b | (denoise_active & (power_b <= threshold)));
     end
   end
 

@@ -41,6 +41,15 @@ def channel_bank(rng, probes):
     return bank
 
 
+def impulse_bank(rng):
+    # A flat spectrum puts nearly all power in tap 0, which the window leaves outside
+    bank = model.Bank()
+    for n in range(N):
+        bank.sum_i[n] = 30000 + rng.randint(-40, 40)
+        bank.sum_q[n] = rng.randint(-40, 40)
+    return bank
+
+
 def random_table(rng):
     table = [rng.getrandbits(32) for _ in range(model.OCTANT)]
     table[0] = 0x8000_8000
@@ -58,6 +67,7 @@ def make_cases(seed):
         (random_bank(rng, 40000, 0.0), random_table(rng), 1, 5, 4095, 0x10),
         (channel_bank(rng, 3), default, 3, 0, 64, 0x40),
         (channel_bank(rng, 2), default, 2, 2040, 60, 0x00),
+        (impulse_bank(rng), default, 1, 1, 2047, 0xFF),
     ]
 
 

@@ -5,7 +5,7 @@ module transform_engine_tb;
 
   parameter int BUTTERFLIES = 2;
   parameter int LOAD_LATENCY = 3;
-  parameter int SOLVES = 4;
+  parameter int SOLVES = 5;
 
   logic clk = 1'b0;
   always #1 clk = ~clk;
