@@ -247,8 +247,6 @@ module compounder (
   // exact, and each sum is left as two carry-save rows for the next stage.
   logic signed [23:0] gain_i;
   logic signed [23:0] gain_q;
-  logic signed [15:0] coefficient_i;
-  logic signed [15:0] coefficient_q;
   logic [40:0]        products [8];
   logic [40:0]        rows [4];
   logic [40:0]        next_rows [4];
@@ -262,8 +260,27 @@ module compounder (
 
   assign gain_i = gain_main[23:0];
   assign gain_q = gain_main[47:24];
-  assign coefficient_i = lane ? beat_main[47:32] : beat_main[15:0];
-  assign coefficient_q = lane ? beat_main[63:48] : beat_main[31:16];
+  // Lane select pair
+  // A one-hot copy of subcarrier[0] drives the coefficient selects, so that the control
+  // register does not fan out to 64 mux bits. The pair follows the count exactly.
+  logic select_even;
+  logic select_odd;
+
+  always_ff @(posedge clk) begin
+    if (reset || inverse_start) begin
+      select_even <= 1'b1;
+      select_odd <= 1'b0;
+    end else if (issue) begin
+      select_even <= lane;
+      select_odd <= !lane;
+    end
+  end
+
+  logic signed [15:0] coefficient_i;
+  logic signed [15:0] coefficient_q;
+
+  assign coefficient_i = ({16{select_odd}} & beat_main[47:32]) | ({16{select_even}} & beat_main[15:0]);
+  assign coefficient_q = ({16{select_odd}} & beat_main[63:48]) | ({16{select_even}} & beat_main[31:16]);
 
   booth_multiplier #(
     .WIDTH(41)

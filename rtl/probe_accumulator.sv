@@ -360,7 +360,23 @@ module probe_accumulator (
     end
   endfunction
 
-  wire [38:0] old_word = stage_bypass ? psum_write_data[request_bank] : read_word;
+  // Bypass copy of the last sum
+  // A private copy of the word just written keeps the bank select out of the add's path.
+  logic [38:0] last_sum;
+  logic        last_sum_clk;
+
+  clock_gate last_sum_gate (
+    .clk        (clk),
+    .enable     (sum_ready),
+    .test_enable(scan_en),
+    .gated_clk  (last_sum_clk)
+  );
+
+  always_ff @(posedge last_sum_clk) begin
+    last_sum <= new_word;
+  end
+
+  wire [38:0] old_word = stage_bypass ? last_sum : read_word;
 
   wire [38:0] new_word = {old_word[38] | stage_excluded,
                           add_saturate(old_word[37:19], stage_q),
