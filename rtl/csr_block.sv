@@ -131,7 +131,7 @@ module csr_block (
     assign select_window = serve_address == 12'h008;
     assign select_denoise = serve_address == 12'h00C;
     assign select_irq_enable = serve_address == 12'h010;
-    assign select_core = (serve_address[11:5] == 7'b0000001 && serve_address[1:0] == 2'b00)
+    assign select_core = ((serve_address[11:5] == 7'b0000001 || serve_address[11:2] == 10'h010) && serve_address[1:0] == 2'b00)
                        || (serve_address[11:10] == 2'b01 && serve_address[1:0] == 2'b00);
     assign select_cfg = select_identity | select_lambda | select_window | select_denoise | select_irq_enable;
     assign local_error = ~(select_cfg | select_core) | (serve_write & ~write_strobe_full);

@@ -409,7 +409,7 @@ module csr_block_tb;
         expect_read(12'h004, 32'hDEAD_BEEF, 2'b00);
         expect_write(12'h006, 32'h1, 4'hF, 2'b10);
         expect_read(12'h014, 32'h0, 2'b10);
-        expect_read(12'h040, 32'h0, 2'b10);
+        expect_read(12'h044, 32'h0, 2'b10);
         expect_read(12'h401, 32'h0, 2'b10);
         expect_read(12'h800, 32'h0, 2'b10);
         earlier = requests;

@@ -561,7 +561,7 @@ module scheduler_tb;
         expect_read(12'h03C, 32'hFFFF_FFFF, 32'h0);
 
         // Register errors and write-only reads
-        expect_access(1'b0, 12'h040, 32'h0, 1'b1);
+        expect_access(1'b0, 12'h044, 32'h0, 1'b1);
         expect_read(12'h028, 32'hFFFF_FFFF, 32'h0);
         expect_read(12'h02C, 32'hFFFF_FFFF, 32'h0);
         expect_access(1'b1, 12'h020, 32'hFFFF_FFFF, 1'b0);

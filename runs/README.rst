@@ -1,0 +1,67 @@
+Runs
+====
+
+Each row is one run of the flow or of synthesis alone. Placed timing is at
+SS in mode ``func`` with ideal clocks, 5% OCV and the specification's
+uncertainty, from ``flow/scripts/report.tcl``. Hold before the clock tree
+is not meaningful and is listed only as read. No run has reached global
+routing yet, so overflow and DRC counts are open.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - RTL commit
+     - Stage reached
+     - Cells (synthesis)
+     - WNS (ps)
+     - TNS (ps)
+     - Hold (ps)
+     - Overflow
+     - DRC
+     - Std cell area (um^2)
+     - Record
+   * - S1
+     - a39f770
+     - synthesis, 2 butterflies
+     - 67,783
+     -
+     -
+     -
+     -
+     -
+     - 8,403 (synthesis)
+     - ``s1_s2_butterflies.rst``
+   * - S2
+     - a39f770
+     - synthesis, 3 butterflies
+     - 79,950
+     -
+     -
+     -
+     -
+     -
+     - 9,831 (synthesis)
+     - ``s1_s2_butterflies.rst``
+   * - P1
+     - a39f770 with the engine rework in progress
+     - global placement
+     - not kept
+     - -188.2
+     - -63,012.9
+     - -35.6
+     - not run
+     - not run
+     - 10,300
+     - ``p1_p2_placement.rst``
+   * - P2
+     - f178a4f
+     - global placement
+     - 58,785
+     - -58.8
+     - -5,590.1
+     - -35.9
+     - not run
+     - not run
+     - 8,983
+     - ``p1_p2_placement.rst``
