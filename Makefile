@@ -3,8 +3,10 @@ SHELL := /bin/bash
 PYTHON ?= python3
 BUILD := build
 SIGNOFF_CONFIG := signoff/peq_solver.toml
+SIGNOFF_THREADS ?= 6
+FLOW_THREADS ?= 6
 
-.PHONY: all cases model-test unit-test bench bench-mutants early ci signoff clean
+.PHONY: all cases model-test unit-test bench bench-mutants early ci
 
 all: bench
 
@@ -20,9 +22,16 @@ unit-test:
 
 # Bench on the RTL, through signoff
 bench:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out $(BUILD)/signoff/bench
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench -j $(SIGNOFF_THREADS) --out $(BUILD)/signoff/bench
 
 bench-mutants:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out $(BUILD)/signoff/function
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants -j $(SIGNOFF_THREADS) --out $(BUILD)/signoff/function
 
 include flow/flow.mk
+
+# Constraints and taps on the placed database
+early: place
+	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_DIR)/5_place.odb -j $(SIGNOFF_THREADS) --out $(BUILD)/signoff/early
+
+# Landing check
+ci: model-test unit-test bench-mutants ci-flow early

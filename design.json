@@ -54,7 +54,14 @@
     ],
     "seconds": 40,
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=cases",
+      "+test=backpressure +seed=1",
+      "+test=registers",
+      "+test=abort",
+      "+test=sets",
+      "+test=coef_reset",
+      "+test=resets"
     ]
   },
   "spec": "doc/specification.rst",

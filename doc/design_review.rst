@@ -41,32 +41,32 @@ model check or the flow check that shows the case.
      - serious
      - The load clears each word it reads, and both banks are swept after a
        core reset.
-     - ``cases`` (partial), four-state simulation
+     - ``cases`` (partial), four-state simulation (not yet written)
    * - R5
      - The chip's divider skews ``cfg_clk``, a one-cycle pulse can be lost,
        and in shift the divider halves ``cfg_clk``.
      - serious
      - Toggles across the clocks, 25 ps of skew in the uncertainty, the
        divider bypassed in shift (integration notes).
-     - sign-off timing, ``resets``
+     - sign-off timing (not yet run), ``resets``
    * - R6
      - Queue pointers behind a clock gate stay X after reset, because the
        gate never opens.
      - serious
      - A group with reset values opens its gate during reset.
-     - four-state simulation
+     - four-state simulation (not yet written), control unit test
    * - R7
      - A lost probe holds every later request for ever.
      - serious
      - Abort of the head request and a status register.
-     - ``errors``
+     - ``abort``
    * - R8
      - Full queue, twiddle access while busy, shift writing the macros, core
        reset mid-set, mismatched or short current set.
      - moderate
      - SLVERR for the first two, ``ce_in`` low during shift, defined outcomes
        for the rest.
-     - ``errors``, scan shift simulation
+     - ``registers``, ``sets``, ``coef_reset``, scan shift simulation (not yet written)
    * - R9
      - Window over every tap gives 0/0, and lambda = 0 with H = 0 a zero
        divisor.
@@ -89,24 +89,24 @@ model check or the flow check that shows the case.
        4 um gaps.
      - moderate
      - twid unrotated and centred.
-     - ``scripts/check_floorplan.py``, sign-off grid
+     - ``scripts/check_floorplan.py``, sign-off grid (not yet run)
    * - R13
      - At 1.1 W/mm^2 a feed every 100 um fails 3% of drop.
      - moderate
      - Feed points on a 50 um grid, a requirement on the chip.
-     - sign-off ir
+     - sign-off ir (not yet run)
    * - R14
      - Butterfly count and scan_out constraints were open.
      - minor
      - The RTL accepts 1 to 4, every port has a delay in both modes.
-     - transform unit test, sign-off constrained
+     - transform unit test, ``signoff --early`` constrained
    * - S1
      - Aborting a partly summed request leaves its sums in the bank for the
        next modem.
      - serious
      - After an abort the rest of the probe is dropped and the bank is swept
        before reuse.
-     - ``errors`` (abort then a solve in the same bank)
+     - ``abort`` (abort, then a solve in the same bank)
    * - S2
      - A reset of one domain alone after an odd number of requests makes the
        toggle and its copy differ, which raises a request nobody made.
@@ -120,14 +120,14 @@ model check or the flow check that shows the case.
      - serious
      - ``coef_in_*`` beats are dropped until the next ``coef_req_*``
        handshake, and the MAC finishes older sets first.
-     - ``errors`` (core reset mid-set)
+     - ``coef_reset`` (core reset mid-set)
    * - S4
      - The head completes just before an abort arrives, and the abort removes
        the next request.
      - serious
      - The abort carries the head's sequence number and is refused on a
        mismatch.
-     - ``errors`` (stale abort)
+     - ``abort``, ``registers`` (stale abort)
    * - S5
      - A response held three core cycles is seen by two ``cfg_clk`` edges.
      - moderate

@@ -993,6 +993,8 @@ module peq_solver_tb;
     write_config(request_solve[0]);
     config_ready = 0;
     arm_monitors();
+    for (int beat = probe_next; beat < prefix; beat++)
+      stream_gate[beat] = -1;
     planned_drops = plan_stream(prefix);
     push_requests();
     probe_stop = stream_length;
@@ -1022,6 +1024,7 @@ module peq_solver_tb;
   endtask
 
   task automatic play_case(string name);
+    int errors_before = error_count;
     if (name != case_name)
       load_case(name);
     plain_requests();
@@ -1029,7 +1032,8 @@ module peq_solver_tb;
     begin_play(0);
     pace_configs();
     end_play(1'b1);
-    $display("%s: case %s passed, %0d sets bit-exact", run_name, name, request_total);
+    if (error_count == errors_before)
+      $display("%s: case %s passed, %0d sets bit-exact", run_name, name, request_total);
   endtask
 
   task automatic check_core_cleared(string what);
@@ -1095,6 +1099,7 @@ module peq_solver_tb;
   task automatic judge_push(int queued_before, logic [7:0] modem, bit answered, logic [1:0] response, bit core_was_reset, string what);
     int queued_after;
     logic [31:0] head;
+    $display("resets: %s: PUSH %s", what, outcome(answered, response));
     if (!answered)
       fail($sformatf("%s: PUSH had no response", what));
     else if (response === OKAY) begin
@@ -1116,11 +1121,12 @@ module peq_solver_tb;
 
   task automatic check_queue_steady(int expected, string what);
     int count;
+    int later;
     queued_requests(count);
     core_wait(40);
-    queued_requests(count);
-    if (count != expected)
-      fail($sformatf("%s: %0d requests queued, expected %0d", what, count, expected));
+    queued_requests(later);
+    if (count != expected || later != expected)
+      fail($sformatf("%s: %0d then %0d requests queued, expected %0d", what, count, later, expected));
   endtask
 
   task automatic clean_push(logic [7:0] modem, int queued_before, bit fresh, string what);
@@ -1146,6 +1152,7 @@ module peq_solver_tb;
     int queued_before;
     int queued_after;
     int variants [6][2] = '{'{0, 0}, '{0, 2}, '{1, 0}, '{2, 0}, '{1, 2}, '{3, 2}};
+    int tally [3];
     watchdog_cycles = 700_000;
     power_on_reset();
     wait_sweep_end();
@@ -1191,6 +1198,7 @@ module peq_solver_tb;
     $display("resets: accesses right after each reset passed");
 
     // A core reset in each cycle of a PUSH
+    tally = '{0, 0, 0};
     for (int delay = 0; delay <= latency + 1; delay++) begin
       align_tick();
       fork
@@ -1202,11 +1210,16 @@ module peq_solver_tb;
       join
       if (answered && response === OKAY && csr_end_cycle > core_release_cycle + 1)
         fail($sformatf("a PUSH waiting across a core reset (start +%0d) completed with OKAY", delay));
+      tally[!answered ? 2 : response === OKAY ? 0 : 1]++;
       check_queue_steady(0, $sformatf("core reset %0d cycles into a PUSH", delay));
       clean_push(8'h90, 0, 1'b1, $sformatf("after a core reset %0d cycles into a PUSH", delay));
     end
 
+    $display("resets: core reset in each of %0d cycles of a PUSH: %0d OKAY, %0d SLVERR, %0d unanswered", latency + 2,
+             tally[0], tally[1], tally[2]);
+
     // A cfg reset in each cycle of a PUSH
+    tally = '{0, 0, 0};
     for (int delay = 0; delay <= latency / 2 + 1; delay++) begin
       queued_requests(queued_before);
       if (queued_before > 12) begin
@@ -1232,7 +1245,10 @@ module peq_solver_tb;
         fail($sformatf("cfg reset %0d cycles into a PUSH: queue went from %0d to %0d", delay, queued_before, queued_after));
       check_queue_steady(queued_after, $sformatf("cfg reset %0d cycles into a PUSH", delay));
       clean_push(8'hB0, queued_after, 1'b0, $sformatf("after a cfg reset %0d cycles into a PUSH", delay));
+      tally[answered ? 0 : queued_after != queued_before ? 1 : 2]++;
     end
+    $display("resets: cfg reset in each of %0d cfg cycles of a PUSH: %0d OKAY, %0d cut after the push, %0d cut before it",
+             latency / 2 + 2, tally[0], tally[1], tally[2]);
 
     // Both resets in each cycle of a PUSH
     for (int delay = 0; delay <= latency / 2 + 1; delay++) begin
@@ -1366,7 +1382,7 @@ module peq_solver_tb;
     logic [1:0] write_response;
     logic [1:0] read_response;
     int count;
-    logic [11:0] unmapped [12] = '{12'h014, 12'h018, 12'h01C, 12'h040, 12'h044, 12'h100, 12'h3FC, 12'h800, 12'hFFC,
+    logic [11:0] unmapped [12] = '{12'h014, 12'h018, 12'h01C, 12'h048, 12'h044, 12'h100, 12'h3FC, 12'h800, 12'hFFC,
                                    12'h006, 12'h025, 12'h402};
     logic [3:0] partial_strobes [6] = '{4'b0000, 4'b0001, 4'b0011, 4'b0111, 4'b1110, 4'b1000};
     watchdog_cycles = 300_000;

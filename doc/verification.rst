@@ -1,0 +1,209 @@
+Verification
+============
+
+The top-level testbench (``tb/peq_solver_tb.sv``, module ``peq_solver_tb``)
+drives ``peq_solver`` only through its ports and checks every new set bit for
+bit against the reference model. It was written from the interface
+specification and the specification, without reference to the RTL. Each run
+is one Verilator simulation started from the project root with its plusargs
+and ``+period_ns``. A run passes when it ends with ``BENCH PASS``. A failed
+check prints ``BENCH FAIL`` with the run, the set and beat or the register,
+and the values seen and expected.
+
+How the bench drives the block
+------------------------------
+
+``core_clk`` takes its period from ``+period_ns`` (0.943 ns in sign-off).
+``cfg_clk`` is made in the same process and toggles on every rising
+``core_clk`` edge, so its rising edges line up with every second core edge, as
+the chip's divider delivers it. Inputs change on falling core edges and
+outputs are sampled there, which keeps the bench free of races on either
+clock. Every run starts with both resets low from time zero for exactly 16
+``core_clk`` cycles (8 ``cfg_clk`` cycles), and no output is judged before
+then.
+
+A case is a folder of ``$readmemh`` files that the reference model's case
+generator writes into ``tests/cases/``. For each case the bench loads the
+twiddle table while the engine is idle, writes the first solve's
+configuration, pushes every request, and then streams the probes. A MAC model
+answers each ``coef_req`` with the case's current set for that request, and a
+monitor compares every ``coef_out`` beat, its TUSER and its TLAST with the
+expected set. At the end of a case ``SOLVED``, ``SET_ERRORS`` and, where the
+stream allows it, ``DROPPED`` must have risen by the expected counts.
+
+.. list-table:: Cases
+   :header-rows: 1
+
+   * - Case
+     - Solves
+     - Contents
+   * - ``workload``
+     - 4
+     - four full probes per modem, a different lambda, window and denoise
+       multiple for each modem
+   * - ``partial``
+     - 3
+     - probes over subcarriers 74 to 1973 after a full-band modem in the same
+       bank, excluded subcarriers, and repeated beats for one subcarrier back
+       to back and in alternating pairs
+   * - ``dropped``
+     - 2
+     - probes of other modems before, inside and after a request's probes,
+       and an early probe of the next request's modem
+   * - ``extremes``
+     - 5
+     - zero divisors, gains beyond s7.16, saturating sums and loads, an empty
+       window, a window over every tap and the largest denoise multiple
+   * - ``reset``
+     - 2
+     - one full probe per modem, the short case that the reset and error runs
+       replay
+
+Pacing the configuration
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+lambda, the window and the denoise multiple are captured when a solve's load
+starts, which no port shows. The bench therefore holds back the beat that
+completes request *n* (the TLAST of its last probe), so the load of request
+*n* cannot start early. When request *n* needs other settings than request
+*n* - 1, the bench waits for the ``coef_req`` of request *n* - 1. That
+handshake comes in the last phase of that solve, after its load, so the bench
+can then write the new settings and release the beat. In the back-to-back
+workload the ``coef_req`` comes long before the next request's last probe, so
+the stream is never held.
+
+Rules the checks apply
+~~~~~~~~~~~~~~~~~~~~~~
+
+* Throughout, a beat of the current set with the wrong TUSER gives a zero new
+  beat. After an early TLAST the remaining new beats are zero, and the TLAST
+  beat itself is compounded as usual, as in the reference model.
+* The core reset is pipelined on entry, so a register access that starts
+  within 16 ``core_clk`` cycles after ``core_rst_n`` rises may still answer
+  SLVERR. It must then have had no effect. A later access must answer OKAY.
+* A PUSH that was waiting when a core reset began must not answer OKAY
+  after the reset ends.
+* The port values listed for each reset are checked in the last cycle of
+  every reset pulse of minimum length.
+
+Runs
+----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 56 22
+
+   * - Run (plusargs)
+     - What it does
+     - Review findings
+   * - ``+test=workload``
+     - Streams the ``workload`` case with four full probes per modem back to
+       back, checks every set and prints ``FIGURE solve_interval``. This is
+       the worst of the steady-state intervals between the ends of successive
+       new sets (sets 1 to 2 and 2 to 3, leaving out the first). It is also
+       the run whose activity gives power.
+     - R1, R2
+   * - ``+test=cases``
+     - ``partial``, ``dropped`` and ``extremes`` at full rate, with ``DROPPED``
+       checked against the model's count of dropped probes.
+     - R2, R3, R4, R9, R10
+   * - ``+test=backpressure +seed=1``
+     - ``partial`` and ``dropped`` with random gaps in ``probe_tvalid`` and
+       ``coef_in_tvalid`` (35%), ``coef_out_tready`` high 55% of the time,
+       ``coef_req_ready`` high 5% of the time, and AXI4-Lite address and data
+       in random order with random ``bready`` and ``rready``.
+     - R10
+   * - ``+test=registers``
+     - ``ID`` and reset values, read-write fields and reserved bits, reads of
+       write-only registers, unmapped and misaligned addresses, partial
+       strobes, a write and a read of one register raised together (the write
+       wins), probe counts 0, 5 and 7, a push to a full queue, aborts with an
+       empty queue and with stale and later sequence numbers, sequence numbers
+       after a core reset, twiddle access while idle and refused while busy
+       with no effect on the solve, and the three interrupts with their
+       enables and clearing.
+     - R8, S4
+   * - ``+test=abort``
+     - Solves 0 and 1 of ``extremes`` take both banks. Then a request for four
+       probes sums one and a half probes and is aborted, after two refused
+       aborts with stale and later sequence numbers. Because solve 1 still
+       holds the other bank, the next request must use the aborted bank, and
+       its set must equal the clean solve 0. The ``reset`` case is then
+       replayed.
+     - R7, S1, S4
+   * - ``+test=sets``
+     - The ``reset`` case twice, with a wrong TUSER on beat 100, an early TLAST
+       on beat 700, three extra beats after beat 1023, and a MAC that sends
+       the whole current set before it takes the new one. The block must
+       stall ``coef_in`` with no beat lost. ``SET_ERRORS`` must count three.
+     - R8
+   * - ``+test=coef_reset``
+     - A core reset while a new set is half out and a probe is half in, with
+       the MAC and the probe source holding their beats across the reset. The
+       old current set must be taken and dropped, and STATUS must show the
+       resync. The replay starts with the cut probe's modem, so any beat of
+       the cut probe that was kept shows in its set.
+     - R8, S3
+   * - ``+test=resets``
+     - An access in the first cycle after each reset, with the core released
+       on both phases of ``cfg_clk``. Both resets released in six orders and
+       phases. A core reset, a ``cfg_clk`` reset and both together started in
+       each cycle of a PUSH. After each, the queue must hold exactly the
+       requests that were answered, unchanged 40 cycles later, and the next
+       PUSH must take sequence number 0 after a core reset. Then the
+       ``reset`` case is replayed after a core reset in mid-traffic, carried
+       through a ``cfg_clk`` reset during its first solve, and replayed after
+       both resets in mid-traffic, released in either order.
+     - R5, S2
+
+Results
+-------
+
+All runs below were made with Verilator 5.046 on the RTL of commit
+``f178a4f`` at ``BUTTERFLIES`` = 2, with registers starting at zero. Each run
+also passed from all ones (``+verilator+rand+reset+1``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Result
+     - CPU time (s)
+   * - ``+test=workload``
+     - pass, ``solve_interval`` 16,450 cycles (intervals 16,448, 16,450 and
+       16,398)
+     - 1.3
+   * - ``+test=cases``
+     - pass, 10 sets
+     - 3.0
+   * - ``+test=backpressure +seed=1``
+     - pass, 5 sets
+     - 1.4
+   * - ``+test=registers``
+     - pass
+     - 0.5
+   * - ``+test=abort``
+     - pass
+     - 1.2
+   * - ``+test=sets``
+     - pass, ``coef_in`` stalled at beat 4 while the new set was held
+     - 1.2
+   * - ``+test=coef_reset``
+     - pass
+     - 1.8
+   * - ``+test=resets``
+     - pass. A PUSH takes 10 ``core_clk`` cycles. A PUSH in the first cycle
+       after a core reset alone answers SLVERR with no effect. Of the 12 core
+       reset starts across a PUSH, 9 answered OKAY and 3 SLVERR.
+     - 2.6
+
+Together the eight runs take about 13 s of CPU time.
+
+From a random start (``+verilator+rand+reset+2``) every run stops at time zero
+on an immediate assertion in ``probe_accumulator``, before reset can act. The
+bench does not cover scan, the four-state check after reset, or a
+``BUTTERFLIES`` value other than 2. Some behaviour is not visible at the ports,
+so the bench leaves it unchecked: which bank a request uses, and whether the
+tail of an aborted probe or the beats dropped by a resync count in
+``DROPPED``. Writes to read-only registers are not specified, so they are not
+tested.

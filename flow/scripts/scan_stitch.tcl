@@ -1,0 +1,180 @@
+# Twelve scan chains, stitched by placement
+
+source $::env(FLOW_SCRIPTS)/load.tcl
+
+set block [ord::get_db_block]
+set db [ord::get_db]
+set chain_count 12
+
+# Clock port behind a net, through buffers, inverters and clock gates
+proc clock_source {net} {
+  global source_of
+  if {[info exists source_of($net)]} { return $source_of($net) }
+  set found ""
+  foreach bterm [$net getBTerms] {
+    if {[$bterm getIoType] eq "INPUT"} { set found [$bterm getName] }
+  }
+  foreach iterm [$net getITerms] {
+    if {$found ne "" || ![$iterm isOutputSignal]} continue
+    set inst [$iterm getInst]
+    set master_name [[$inst getMaster] getName]
+    if {[regexp {^ICG} $master_name]} {
+      set input [[$inst findITerm CLK] getNet]
+    } elseif {[regexp {^(BUF|INV|CKINV|HB)} $master_name]} {
+      set input [[$inst findITerm A] getNet]
+    } else {
+      error "clock net [$net getName] is driven by [$inst getName] ($master_name)"
+    }
+    if {$input ne "NULL"} { set found [clock_source $input] }
+  }
+  set source_of($net) $found
+  return $found
+}
+
+# Position along a Hilbert curve on a 1024 x 1024 grid over the die
+proc hilbert_index {x y} {
+  set side 1024
+  set index 0
+  for {set step [expr {$side / 2}]} {$step > 0} {set step [expr {$step / 2}]} {
+    set rx [expr {($x & $step) > 0}]
+    set ry [expr {($y & $step) > 0}]
+    incr index [expr {$step * $step * ((3 * $rx) ^ $ry)}]
+    if {!$ry} {
+      if {$rx} {
+        set x [expr {$side - 1 - $x}]
+        set y [expr {$side - 1 - $y}]
+      }
+      lassign [list $y $x] x y
+    }
+  }
+  return $index
+}
+
+# Scan flops with their clock and place on the curve
+set die [$block getDieArea]
+set flops {}
+foreach inst [$block getInsts] {
+  if {![string match SDF* [[$inst getMaster] getName]]} continue
+  set clock [clock_source [[$inst findITerm CLK] getNet]]
+  if {$clock eq ""} {
+    error "[$inst getName] has no clock port behind it"
+  }
+  lassign [$inst getLocation] x y
+  set grid_x [expr {int(1023.0 * ($x - [$die xMin]) / [$die dx])}]
+  set grid_y [expr {int(1023.0 * ($y - [$die yMin]) / [$die dy])}]
+  lappend flops [list [hilbert_index $grid_x $grid_y] $clock $inst]
+}
+set flops [lsort -integer -index 0 $flops]
+set total [llength $flops]
+puts "Scan: $total flops"
+
+# Synchroniser first stages: D straight from a flop of the other clock
+proc first_stage {inst clock} {
+  set net [[$inst findITerm D] getNet]
+  if {$net eq "NULL"} { return 0 }
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal]} continue
+    set driver [$iterm getInst]
+    if {[[$driver getMaster] isSequential] && [$driver findITerm CLK] ne "NULL"} {
+      set driver_clock [clock_source [[$driver findITerm CLK] getNet]]
+      if {$driver_clock ne "" && $driver_clock ne $clock} { return 1 }
+    }
+  }
+  return 0
+}
+
+# Chains
+# Consecutive stretches of the curve make compact chains of equal length. Within a chain
+# the flops of each clock stay together, so it changes clock at most once.
+set lockup_master [$db findMaster DLLx1_ASAP7_75t_L]
+set buffer_master [$db findMaster BUFx2_ASAP7_75t_L]
+set lockups 0
+for {set chain 0} {$chain < $chain_count} {incr chain} {
+  set first [expr {$chain * $total / $chain_count}]
+  set last [expr {($chain + 1) * $total / $chain_count - 1}]
+  set members [lsort -index 1 [lrange $flops $first $last]]
+
+  # A chain must not end on a synchroniser's first stage, which would then feed a port.
+  set end [lindex $members end]
+  if {[first_stage [lindex $end 2] [lindex $end 1]]} {
+    for {set k [expr {[llength $members] - 2}]} {$k >= 0} {incr k -1} {
+      set candidate [lindex $members $k]
+      if {[lindex $candidate 1] eq [lindex $end 1] && ![first_stage [lindex $candidate 2] [lindex $candidate 1]]} {
+        set members [concat [lreplace $members $k $k] [list $candidate]]
+        break
+      }
+    }
+  }
+
+  set previous_net [[$block findBTerm "scan_in\[$chain\]"] getNet]
+  set previous_clock ""
+  set previous_inst ""
+  foreach member $members {
+    lassign $member index clock inst
+    # A chain that changes clock passes through a latch open while the launching
+    # clock is low, which gives the capturing side half a period of hold margin.
+    if {$previous_clock ne "" && $clock ne $previous_clock} {
+      set lockup [odb::dbInst_create $block $lockup_master "scan_lockup_${chain}"]
+      set lockup_net [odb::dbNet_create $block "scan_lockup_${chain}_q"]
+      [$lockup findITerm D] connect $previous_net
+      [$lockup findITerm CLK] connect [[$previous_inst findITerm CLK] getNet]
+      [$lockup findITerm Q] connect $lockup_net
+      $lockup setLocation {*}[$previous_inst getLocation]
+      $lockup setPlacementStatus PLACED
+      set previous_net $lockup_net
+      incr lockups
+    }
+    [$inst findITerm SI] connect $previous_net
+    set previous_net [[$inst findITerm QN] getNet]
+    if {$previous_net eq "NULL"} {
+      set previous_net [odb::dbNet_create $block "scan_chain_${chain}_[$inst getName]"]
+      [$inst findITerm QN] connect $previous_net
+    }
+    set previous_clock $clock
+    set previous_inst $inst
+  }
+
+  # The RTL ties scan_out low. The tie's other loads move to a net of their own, or a
+  # driver that served only this port goes, and a buffer from the chain's end takes over.
+  set port_net [[$block findBTerm "scan_out\[$chain\]"] getNet]
+  foreach iterm [$port_net getITerms] {
+    if {![$iterm isOutputSignal]} continue
+    set driver [$iterm getInst]
+    set loads {}
+    foreach load [$port_net getITerms] {
+      if {[$load isInputSignal]} { lappend loads $load }
+    }
+    if {[llength $loads] > 0} {
+      set tie_net [odb::dbNet_create $block "scan_out_tie_${chain}"]
+      foreach load [concat $loads [list $iterm]] {
+        $load disconnect
+        $load connect $tie_net
+      }
+    } else {
+      set inputs {}
+      foreach input [$driver getITerms] {
+        if {[$input isInputSignal] && [$input getNet] ne "NULL"} { lappend inputs [$input getNet] }
+      }
+      odb::dbInst_destroy $driver
+      foreach input_net $inputs {
+        set remaining [[lindex [$input_net getITerms] 0] getInst]
+        if {[llength [$input_net getITerms]] == 1 && [string match TIE* [[$remaining getMaster] getName]]} {
+          odb::dbInst_destroy $remaining
+          odb::dbNet_destroy $input_net
+        }
+      }
+    }
+  }
+  set buffer [odb::dbInst_create $block $buffer_master "scan_out_buffer_${chain}"]
+  [$buffer findITerm A] connect $previous_net
+  [$buffer findITerm Y] connect $port_net
+  $buffer setLocation {*}[$previous_inst getLocation]
+  $buffer setPlacementStatus PLACED
+
+  puts [format "Scan: chain %2d, %d flops" $chain [llength $members]]
+}
+puts "Scan: $lockups lockup latches"
+
+global_connect
+write_db $::env(STAGE_OUT)
+write_def [file rootname $::env(STAGE_OUT)].def
