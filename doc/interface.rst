@@ -8,8 +8,13 @@ and a testbench needs both.
 Ports
 -----
 
-Every output is driven from a register and every input is registered at the
-boundary. Each ready is driven from a register with a skid buffer behind it.
+Every output is driven from a register, and every data and valid input is
+registered at the boundary. ``coef_in_tready`` and the AXI4-Lite readies are
+driven from registers with a skid entry behind them. ``probe_tready`` is a
+register that rises at most every second cycle, so a beat is always taken
+before the next one can arrive and no skid entry is needed.
+``coef_out_tready`` feeds the enable of the output register, as an
+AXI4-Stream source must.
 
 .. list-table::
    :header-rows: 1
@@ -178,7 +183,8 @@ Probe stream
    during the sweep after a core reset and during the sweep after an abort. A
    beat whose TUSER is not the head request's modem is accepted and dropped,
    and a dropped probe (counted at its TLAST) increments ``DROPPED`` and sets
-   ``PROBE_DROPPED``. Beats of the head modem are summed by subcarrier index.
+   ``PROBE_DROPPED``. Beats dropped during a resync or after an abort are not
+   counted. Beats of the head modem are summed by subcarrier index.
    Several beats of one probe for the same subcarrier are all summed. A
    probe may cover any subset of the subcarriers, and subcarriers that no
    probe of the request covered are solved from zero.
@@ -204,7 +210,8 @@ The AXI4-Lite port is on ``cfg_clk`` with 12-bit byte addresses and 32-bit
 data. Registers are word aligned. A write with ``csr_wstrb`` other than
 ``4'b1111``, and any access to an address not listed, completes with SLVERR
 and has no effect (reads then return zero). Reading a write-only register
-returns zero with OKAY. Reserved bits read as zero.
+returns zero with OKAY, and a write to a read-only register is ignored with
+OKAY. Reserved bits read as zero.
 
 .. list-table::
    :header-rows: 1
@@ -344,12 +351,15 @@ and sweeps both banks, which takes 2,048 cycles with ``probe_tready`` low.
 The configuration registers and the twiddle table keep their values. An
 access to a core register while the core is in reset completes with SLVERR
 and has no effect, and so does an access that was waiting when the core
-reset began.
+reset began. The register block sees the core's reset state a few cycles
+late, so an access that starts within 16 ``core_clk`` cycles after
+``core_rst_n`` rises can also complete with SLVERR and no effect.
 
 After a core reset the accumulator must find the start of a probe. When its
 sweep ends, if ``probe_tvalid`` is high, the waiting beat is taken to belong
 to a probe that the reset cut, and beats are accepted and dropped up to and
-including the next TLAST (``STATUS[9]`` is high meanwhile). Because an AXI4
+including the next TLAST (``STATUS[9]`` is high meanwhile, and
+``probe_tready`` can be high with an empty queue). Because an AXI4
 sender keeps TVALID high once raised, a sender that was in mid-probe is
 caught this way. If ``probe_tvalid`` is low, the next beat starts a probe.
 

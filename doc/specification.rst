@@ -248,31 +248,45 @@ solve's load writes half A.
      - Cycles
      - Note
    * - load and inverse stage 1
-     - 4,096
+     - 4,100
      - four reads and four clears of the bank per buffer word
    * - inverse stages 2 to 11
-     - 10 x (512 + drain)
-     - drain is the butterfly pipeline depth, about 10 cycles
+     - 5,712
+     - 512 cycles a stage plus the drain, stage 11 at 1,024
+   * - threshold
+     - 6 to 18
+     - the denoise threshold from the noise statistics
    * - forward stages 1 to 11
-     - 11 x (512 + drain)
-     -
-   * - regularized inverse
-     - about 4,440
+     - 6,232
+     - stage 1 at 1,024
+   * - regularized inverse and compounding
+     - 4,474
      - 2,048 quotients over six units, 13 cycles each
 
+The figures are the transform engine's and the east band's unit tests
+(commit f178a4f). The last inverse stage and the first forward stage run
+at one butterfly a cycle, because each sample there also goes through the
+noise statistics or the threshold, and squaring four samples a cycle would
+cost about 8,000 more cells. A stage may not read a word before the
+previous stage has written it, so each stage waits for the drain (8
+cycles).
+
 Because the load of the next solve runs under the regularized inverse of the
-current one, the steady-state solve interval is about 5,760 + 5,240 + 4,440
-+ 100, close to 15,500 cycles. A stage may not read a word before the
-previous stage has written it, so each stage waits for the drain. At one
-butterfly the interval is about 26,000 cycles. At four butterflies, with
-words issued in address order, the three stages of span 512 and 1024 (two
-of span 512, one of span 1024) would need two twiddle words a cycle, so
-they run at two butterflies a cycle. Three butterflies gain nothing over two
-with that order.
+current one, and its stage 2 waits until the regularized inverse has read
+half B (4,446 cycles), the solver repeats every 5,712 + 6,232 + 4,446 plus
+about 60 cycles of drains and threshold, close to 16,450 cycles. That is
+the bound under sustained probing, with 550 cycles of margin to the goal.
+transform_done comes 16,101 cycles after solve_start. At one butterfly a solve takes about 25,800 cycles from
+solve_start to transform_done, and at four about 12,000. At four
+butterflies, with words issued in address order, the three stages of span
+512 and 1024 (two of span 512, one of span 1024) would need two twiddle
+words a cycle, so they run at two butterflies a cycle. Three butterflies
+gain nothing over two, because a word pair still takes two beats.
 
 The accumulator sets the other bound. Four probes of 2,048 estimates at one
-estimate every two cycles take 16,384 cycles, so under sustained probing the
-solve interval is about 16,400 cycles against the goal of 17,000.
+estimate every two cycles take 16,384 cycles, just under the solver's own
+interval. The bench's workload run measures 16,450 cycles against the goal
+of 17,000.
 
 Configuration slots
    lambda, the window, the denoise multiple, the modem ID and the probe count
@@ -355,8 +369,8 @@ high for one cycle.
 ``transform_engine`` to ``probe_accumulator`` (load)
    ``load_read`` (pulse, at most every second cycle) with ``load_bank`` and
    ``load_index[10:0]``. The accumulator reads the word, clears it in the
-   next cycle, and returns ``load_data[38:0]`` with ``load_valid`` a fixed
-   number of cycles later.
+   next cycle, and returns ``load_data[38:0]`` with ``load_valid`` three
+   cycles after the strobe.
 
 ``scheduler`` to ``transform_engine``
    ``solve_start`` (pulse) with ``solve_bank``, ``solve_probes[2:0]``,
@@ -370,13 +384,17 @@ high for one cycle.
 
 ``regularized_inverse`` to ``transform_engine`` (result read)
    ``result_read`` (pulse, up to one a cycle) with ``result_index[10:0]``;
-   back ``result_data[31:0]`` (I in ``[15:0]``) with ``result_valid`` a
-   fixed number of cycles later.
+   back ``result_data[31:0]`` (I in ``[15:0]``) with ``result_valid`` two
+   cycles later. The regularized inverse keeps its full rate for latencies
+   up to seven cycles.
 
 ``scheduler`` to ``regularized_inverse`` and ``compounder``
-   ``inverse_start`` (pulse) with ``inverse_lambda[31:0]`` and
-   ``inverse_modem[7:0]``; ``coef_request_accepted`` (pulse at the
-   ``coef_req_*`` handshake). Back: ``inverse_reads_done`` (pulse, half B is
+   ``inverse_start`` (pulse) with ``inverse_lambda[31:0]`` (to the
+   regularized inverse) and ``inverse_modem[7:0]`` (to the compounder);
+   ``coef_request_accepted`` (pulse in the cycle after the ``coef_req_*``
+   handshake). The scheduler starts a solve's inverse phase only after the
+   previous solve's ``set_done``, and raises ``coef_req_valid`` with
+   ``inverse_start``. Back: ``inverse_reads_done`` (pulse, half B is
    free), ``set_done`` (pulse, the last beat of the new set was accepted) and
    ``set_error`` (pulse).
 

@@ -243,15 +243,16 @@ def extremes_case():
     rng = case.rng
     case.required = ("accumulate",)
 
-    # window over every tap and lambda zero, with only the even subcarriers
-    # probed, so the transforms are exact and every odd divisor is zero
+    # window over every tap (a length above 2048 acts as 2048) and lambda
+    # zero, with only the even subcarriers probed, so the transforms are
+    # exact and every odd divisor is zero
     samples = []
     for k in range(model.N):
         if k % 2 == 0:
             samples.append((k, 12000, -8000, 0))
         elif 600 <= k <= 1100:
             samples.append((k, 0, 0, 0))
-    case.request(model.SolveConfig(0x40, 1, 0, 0, 2048, 0x50), extreme_set(rng),
+    case.request(model.SolveConfig(0x40, 1, 0, 0, 3000, 0x50), extreme_set(rng),
                  required=("zero_divisor", "compound"))
     case.probe(0x40, samples)
 
@@ -262,7 +263,7 @@ def extremes_case():
             samples.append((k, 0, 0, 0))
         else:
             samples.append((k, rng.randint(-6000, 6000), rng.randint(-6000, 6000), 0))
-    case.request(model.SolveConfig(0x44, 1, 0, 0, 2048, 0x50), extreme_set(rng),
+    case.request(model.SolveConfig(0x44, 1, 0, 0, 3000, 0x50), extreme_set(rng),
                  required=("gain", "compound"))
     case.probe(0x44, samples)
 

@@ -53,7 +53,7 @@ routing yet, so overflow and DRC counts are open.
      - not run
      - not run
      - 10,300
-     - ``p1_p2_placement.rst``
+     - ``p1_p3_placement.rst``
    * - P2
      - f178a4f
      - global placement
@@ -64,4 +64,15 @@ routing yet, so overflow and DRC counts are open.
      - not run
      - not run
      - 8,983
-     - ``p1_p2_placement.rst``
+     - ``p1_p3_placement.rst``
+   * - P3
+     - 9479bb2
+     - global placement
+     - 59,335
+     - -18.3
+     - -102.2
+     - -34.0
+     - not run
+     - not run
+     - 8,918
+     - ``p1_p3_placement.rst``

@@ -32,6 +32,7 @@ module peq_solver_tb;
   localparam logic [11:0] REG_SOLVED = 12'h034;
   localparam logic [11:0] REG_DROPPED = 12'h038;
   localparam logic [11:0] REG_SET_ERRORS = 12'h03C;
+  localparam logic [11:0] REG_STARTED = 12'h040;
   localparam logic [11:0] REG_TWIDDLE = 12'h400;
 
   localparam logic [31:0] ID_VALUE = 32'h5045_5101;
@@ -1056,6 +1057,7 @@ module peq_solver_tb;
     power_on_reset();
     wait_sweep_end();
     play_case("workload");
+    reg_check(REG_STARTED, request_total, '1, "STARTED after the workload");
     if (request_total < 3)
       fail($sformatf("the workload case has %0d solves, at least three are needed", request_total));
     for (int set = 1; set < request_total; set++) begin
@@ -1333,6 +1335,7 @@ module peq_solver_tb;
     plain_requests();
     rewind_stream();
     probe_gap_percent = 90;
+    set_bad_tuser_beat[0] = 100;
     begin_play(0);
     pace_configs();
     wait_new_beat(0, 400);
@@ -1351,6 +1354,8 @@ module peq_solver_tb;
         stop($sformatf("the current set held across a core reset was not taken: %s", traffic_state()));
     end
     check_core_cleared("after a core reset with senders holding");
+    // The cut set had an error, which the reset must not carry into the replay
+    clear_set_faults();
     wait_sweep_end();
     remaining = probe_stop - probe_next;
     read_status(status);

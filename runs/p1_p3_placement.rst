@@ -32,7 +32,15 @@ select::
     -58.8   slack (VIOLATED)
 
 Commit 9479bb2 drives the coefficient selects from a one-hot register pair
-and bypasses the accumulator's add from a private copy of the last sum.
+and bypasses the accumulator's add from a private copy of the last sum. P3
+placed it at -18.3 ps, within the 5% of the period that we set as the limit
+for leaving placement. Its remaining worst paths are spread over three units
+and none is a fan-out::
+
+    -18.3 regularized_inverse.square_rows[100] -> regularized_inverse.divisor[29]
+    -18.1 transform_engine.butterflies[0].unit_butterfly.digits_x[5] -> row_sum_i[14]
+     -8.9 compounder.select_even -> compounder.rows[71]
+     -7.0 regularized_inverse.divisor[2] -> unit[2].reciprocal.divisor_fraction[27]
 
 .. list-table::
    :header-rows: 1
@@ -55,10 +63,16 @@ and bypasses the accumulator's add from a private copy of the last sum.
      - 197
      - 1.004
      - 8,983
+   * - P3
+     - -18.3
+     - -102.2
+     - not counted
+     - 1.015
+     - 8,918
 
-.. image:: images/p2_placed.png
+.. image:: images/p3_placed.png
    :width: 400
 
 Not checked in these runs: hold (no clock tree yet), global routing and its
-overflow, and the shift mode beyond its report (worst setup slack 0 ps in
-P1's shift report, which times every path at 10 ns).
+overflow. The shift mode was only reported: in P3 it has no setup
+violation (worst slack 4,862.8 ps at 10 ns).

@@ -8,7 +8,7 @@ with six radix-4 reciprocal units, and multiplies it into the modem's current
 coefficient set. It is a flat ASAP7 hard macro for 1.06 GHz (943 ps) at SS,
 with seven SRAM macros and two butterflies.
 
-![Placed layout, run P2](runs/images/p2_placed.png)
+![Placed layout, run P3](runs/images/p3_placed.png)
 
 The design is **not signed off**. It has been synthesized and placed at
 943 ps. Clock trees, routing, GDS and a whole sign-off run have not been done.
@@ -20,14 +20,14 @@ Figures come from the run named in the last column. Runs are listed in
 
 | Target | Specification | Measured | Run (commit) |
 |---|---|---|---|
-| Sustained solve interval, 2 butterflies | at most 17,000 cycles | 16,450 cycles | `signoff run --only bench`, workload run (9479bb2) |
+| Sustained solve interval, 2 butterflies | at most 17,000 cycles | 16,450 cycles | `signoff run --only bench`, workload run (1a8d569) |
 | Reciprocal latency | at most 17 cycles | 15 cycles | `tests/unit/reciprocal_unit/run.sh` (9479bb2) |
-| Setup at SS, func, placed | 0 ps | -58.8 ps WNS, -5,590 ps TNS | P2 (f178a4f) |
-| Utilization at floorplan | 56% | 56.0% | P2 (f178a4f) |
-| Aspect ratio | at most 1.2 | 1.094 (core 199.37 x 182.25 um) | P2 (f178a4f) |
-| Scan chains | 12, within 10% | 12 of 549 to 550 flops | P2 (f178a4f) |
-| SLVT share | at most 32% of cells | 14.5% after synthesis | S1 (a39f770) |
-| Cells | about 51,000 placed, ceiling 102,000 | 58,785 after synthesis | P2 (f178a4f) |
+| Setup at SS, func, placed | 0 ps (placement exit: -47 ps) | -18.3 ps WNS, -102.2 ps TNS | P3 (9479bb2) |
+| Utilization at floorplan | 56% | 56.0% | P3 (9479bb2) |
+| Aspect ratio | at most 1.2 | 1.096 (core 199.80 x 182.25 um) | P3 (9479bb2) |
+| Scan chains | 12, within 10% | 12 of 553 to 554 flops | P3 (9479bb2) |
+| SLVT share | at most 32% of cells | 13.7% after synthesis | P3 (9479bb2) |
+| Cells | about 51,000 placed, ceiling 102,000 | 59,335 after synthesis | P3 (9479bb2) |
 | Hold at SS and FF | 0 ps | not run (no clock tree) | |
 | Port budgets, IR drop, DRC, LVS | see the limits | not run | |
 
@@ -36,16 +36,19 @@ Figures come from the run named in the last column. Runs are listed in
 Closed: the specification (`doc/specification.rst`), the interface
 specification (`doc/interface.rst`), the design review table
 (`doc/design_review.rst`), the bit-exact reference model with its vectors, the
-full RTL, the unit testbenches, the top-level bench's workload run, the
-constraints for both modes, and the flow through global placement with a
-floorplan check.
+full RTL, the unit testbenches, the top-level bench (eight runs, with
+coverage at 90% and the mutants check passing), the constraints for both
+modes, and the flow through global placement with a floorplan check and
+`signoff run --early` passing on the placed database (P2).
 
 Open, and listed in `signoff/pending` where sign-off sees them:
 
-- Placed setup at SS is 58.8 ps short in P2; commit 9479bb2 removes the two
-  fan-outs behind it and awaits its placement.
-- Coverage and mutants: the workload run alone reaches 89.7% of branches and
-  catches 24 of 30 mutants (needs 26); the bench's other runs are being added.
+- Placed setup at SS is 18.3 ps short in P3, which is inside the 5% allowed
+  for leaving placement. Repair after the clock tree has not been run.
+- Three mutants survive (signoff mutants run of 1a8d569): the compounder's
+  error flag without its reset, a window length above 2048, and a clock
+  gate's test enable on the STARTED counter. The check passes, and each
+  still needs a better test.
 - Everything after placement: clock trees, routing, GDS, hand-off views, the
   whole `signoff run`, and the project's own scan shift and four-state checks.
 
