@@ -63,7 +63,8 @@ Pacing the configuration
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
 lambda, the window and the denoise multiple are captured when a solve's load
-starts, which no port shows. The bench therefore holds back the beat that
+starts, which ``STARTED`` counts. The bench paces by ``coef_req`` instead of
+polling that register. It holds back the beat that
 completes request *n* (the TLAST of its last probe), so the load of request
 *n* cannot start early. When request *n* needs other settings than request
 *n* - 1, the bench waits for the ``coef_req`` of request *n* - 1. That
@@ -101,7 +102,8 @@ Runs
        back, checks every set and prints ``FIGURE solve_interval``. This is
        the worst of the steady-state intervals between the ends of successive
        new sets (sets 1 to 2 and 2 to 3, leaving out the first). It is also
-       the run whose activity gives power.
+       the run whose activity gives power. At the end ``STARTED`` must equal
+       the number of solves.
      - R1, R2
    * - ``+test=cases``
      - ``partial``, ``dropped`` and ``extremes`` at full rate, with ``DROPPED``
@@ -140,8 +142,9 @@ Runs
    * - ``+test=coef_reset``
      - A core reset while a new set is half out and a probe is half in, with
        the MAC and the probe source holding their beats across the reset. The
-       old current set must be taken and dropped, and STATUS must show the
-       resync. The replay starts with the cut probe's modem, so any beat of
+       cut set already has a wrong TUSER on beat 100, and no set error may
+       follow the reset into the replay. The old current set must be taken
+       and dropped, and STATUS must show the resync. The replay starts with the cut probe's modem, so any beat of
        the cut probe that was kept shows in its set.
      - R8, S3
    * - ``+test=resets``
@@ -197,7 +200,14 @@ also passed from all ones (``+verilator+rand+reset+1``).
        reset starts across a PUSH, 9 answered OKAY and 3 SLVERR.
      - 2.6
 
-Together the eight runs take about 13 s of CPU time.
+Together the eight runs take about 13 s of CPU time. In the signoff run
+``function2`` (commit 2a155be, with the checks on ``STARTED``, on the error
+across a core reset and on a window length of 3000 added) all eight passed
+in 114 s including the build, and the mutants check passed. One drawn mutant
+survives there, ``window_length[11]`` stuck at 0 in the noise count. It
+changes the count only for a window length above 2048, where no tap lies
+outside the window, the noise sum is zero and nothing is zeroed, so no input
+can show it.
 
 From a random start (``+verilator+rand+reset+2``) every run stops at time zero
 on an immediate assertion in ``probe_accumulator``, before reset can act. The
@@ -205,5 +215,4 @@ bench does not cover scan, the four-state check after reset, or a
 ``BUTTERFLIES`` value other than 2. Some behaviour is not visible at the ports,
 so the bench leaves it unchecked: which bank a request uses, and whether the
 tail of an aborted probe or the beats dropped by a resync count in
-``DROPPED``. Writes to read-only registers are not specified, so they are not
-tested.
+``DROPPED``. Writes to read-only registers are not tested.

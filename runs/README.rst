@@ -76,3 +76,34 @@ routing yet, so overflow and DRC counts are open.
      - not run
      - 8,918
      - ``p1_p3_placement.rst``
+
+Sign-off runs on the RTL
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Checks
+     - Result
+   * - ``bench``
+     - f178a4f
+     - lock, design, bench (workload run only)
+     - partial, all passed, ``bench_solve_interval`` 16,450
+   * - ``mutants``
+     - f178a4f
+     - coverage, mutants (workload run only)
+     - failed: 89.7% of branches, 24 of 30 mutants caught
+   * - ``function1``
+     - 1a8d569
+     - lock, design, bench, coverage, mutants (eight runs)
+     - all passed
+   * - ``function2``
+     - 2a155be
+     - lock, design, bench, mutants
+     - all passed, one equivalent survivor
+   * - ``early``
+     - f178a4f, on P2's placed database
+     - lock, placement (taps), exceptions, constrained, sdc
+     - all passed, 28,347 timed endpoints

@@ -20,7 +20,7 @@ Figures come from the run named in the last column. Runs are listed in
 
 | Target | Specification | Measured | Run (commit) |
 |---|---|---|---|
-| Sustained solve interval, 2 butterflies | at most 17,000 cycles | 16,450 cycles | `signoff run --only bench`, workload run (1a8d569) |
+| Sustained solve interval, 2 butterflies | at most 17,000 cycles | 16,450 cycles | signoff run `function2`, workload run (2a155be) |
 | Reciprocal latency | at most 17 cycles | 15 cycles | `tests/unit/reciprocal_unit/run.sh` (9479bb2) |
 | Setup at SS, func, placed | 0 ps (placement exit: -47 ps) | -18.3 ps WNS, -102.2 ps TNS | P3 (9479bb2) |
 | Utilization at floorplan | 56% | 56.0% | P3 (9479bb2) |
@@ -37,7 +37,8 @@ Closed: the specification (`doc/specification.rst`), the interface
 specification (`doc/interface.rst`), the design review table
 (`doc/design_review.rst`), the bit-exact reference model with its vectors, the
 full RTL, the unit testbenches, the top-level bench (eight runs, with
-coverage at 90% and the mutants check passing), the constraints for both
+coverage at 90% in signoff run `function1` of commit 1a8d569 and the
+mutants check passing in `function2` of 2a155be), the constraints for both
 modes, and the flow through global placement with a floorplan check and
 `signoff run --early` passing on the placed database (P2).
 
@@ -45,10 +46,13 @@ Open, and listed in `signoff/pending` where sign-off sees them:
 
 - Placed setup at SS is 18.3 ps short in P3, which is inside the 5% allowed
   for leaving placement. Repair after the clock tree has not been run.
-- Three mutants survive (signoff mutants run of 1a8d569): the compounder's
-  error flag without its reset, a window length above 2048, and a clock
-  gate's test enable on the STARTED counter. The check passes, and each
-  still needs a better test.
+- One drawn mutant survives (signoff run `function2`, commit 2a155be):
+  `window_length[11]` stuck at 0 in the noise count, which no input can show
+  because the noise sum is zero whenever that bit matters
+  (`doc/verification.rst`). The mutants check passes.
+- From a random start the accumulator's port-ownership assertions can fire
+  before reset has acted. Sign-off's RTL runs start from zeros and ones, and
+  netlists carry no assertions.
 - Everything after placement: clock trees, routing, GDS, hand-off views, the
   whole `signoff run`, and the project's own scan shift and four-state checks.
 
