@@ -41,4 +41,14 @@ set_routing_layers -signal M2-M7 -clock M4-M7
 # Global placement
 global_placement -timing_driven -routability_driven -density 0.60
 
+# Electrical repair
+# Without it a gate that the placer pulls far from its load can leave a net with a slew
+# of several ns, which shows as a false worst path (1.8 ns on a macro's ce_in).
+estimate_parasitics -placement
+repair_design
+
+# Legal placement
+detailed_placement
+check_placement -verbose
+
 write_db $::env(STAGE_OUT)
