@@ -53,8 +53,13 @@ Open, and listed in `signoff/pending` where sign-off sees them:
 - From a random start the accumulator's port-ownership assertions can fire
   before reset has acted. Sign-off's RTL runs start from zeros and ones, and
   netlists carry no assertions.
+- The four-state reset check (`tests/fourstate/run.sh`) fails because Icarus
+  13 cannot compile the RTL (declaration after use, genvar indices into
+  packed arrays). Its clock-gate model also lets an unknown enable through as
+  a clock edge, so a gate missing its reset term may still pass once it
+  compiles.
 - Everything after placement: clock trees, routing, GDS, hand-off views, the
-  whole `signoff run`, and the project's own scan shift and four-state checks.
+  whole `signoff run`, and the scan shift simulation through every chain.
 
 ## Building and testing
 
