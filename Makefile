@@ -6,7 +6,7 @@ SIGNOFF_CONFIG := signoff/peq_solver.toml
 SIGNOFF_THREADS ?= 6
 FLOW_THREADS ?= 6
 
-.PHONY: all cases model-test unit-test bench bench-mutants early ci
+.PHONY: all cases model-test unit-test bench bench-mutants early ci scanshift fourstate
 
 all: bench
 
@@ -35,3 +35,10 @@ early: place
 
 # Landing check
 ci: model-test unit-test bench-mutants ci-flow early
+
+# Project checks that sign-off does not make
+scanshift: place
+	bash tests/scanshift/run.sh $(FLOW_DIR)/5_place.odb
+
+fourstate:
+	bash tests/fourstate/run.sh

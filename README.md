@@ -58,8 +58,15 @@ Open, and listed in `signoff/pending` where sign-off sees them:
   packed arrays). Its clock-gate model also lets an unknown enable through as
   a clock edge, so a gate missing its reset term may still pass once it
   compiles.
-- Everything after placement: clock trees, routing, GDS, hand-off views, the
-  whole `signoff run`, and the scan shift simulation through every chain.
+- Everything after placement: clock trees, routing, GDS, hand-off views and
+  the whole `signoff run`.
+
+The scan shift simulation (`make scanshift`, `tests/scanshift/run.sh`)
+passes on P3's placed database: 12 chains of 553 or 554 flops shift a
+random pattern with the expected delay and inversion, and no SRAM is
+enabled or written during the shift. It fails, as it should, on databases
+with a scan enable tied low, a chain link moved, or an SRAM enable driven by
+`scan_en`.
 
 ## Building and testing
 
