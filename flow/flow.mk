@@ -76,10 +76,10 @@ flow-global: flow-pdn
 	$(call flow_stage,global,$(FLOW_SCRIPTS)/place.tcl $(FLOW_COMMON) flow/constraints/peq_solver.sdc flow/constraints/func.sdc $(FLOW_DIR)/4_pdn.odb,,$(FLOW_DIR)/5_1_global.odb,\
 	  $(call flow_openroad,place.tcl,$(FLOW_DIR)/4_pdn.odb,$(FLOW_DIR)/5_1_global.odb,FLOW_SDC=flow/constraints/func.sdc))
 
-# Scan chains
+# Scan chains and electrical repair
 flow-stitch: flow-global
-	$(call flow_stage,stitch,$(FLOW_SCRIPTS)/scan_stitch.tcl $(FLOW_COMMON) $(FLOW_DIR)/5_1_global.odb,,$(FLOW_DIR)/5_place.odb,\
-	  $(call flow_openroad,scan_stitch.tcl,$(FLOW_DIR)/5_1_global.odb,$(FLOW_DIR)/5_place.odb))
+	$(call flow_stage,stitch,$(FLOW_SCRIPTS)/scan_stitch.tcl $(FLOW_COMMON) flow/constraints/peq_solver.sdc $(FLOW_DIR)/5_1_global.odb,,$(FLOW_DIR)/5_place.odb,\
+	  $(call flow_openroad,scan_stitch.tcl,$(FLOW_DIR)/5_1_global.odb,$(FLOW_DIR)/5_place.odb,FLOW_SDC=flow/constraints/peq_solver.sdc))
 
 # Placed timing in each mode, picture and congestion
 FLOW_SDC_FILES = flow/constraints/peq_solver.sdc flow/constraints/func.sdc flow/constraints/shift.sdc

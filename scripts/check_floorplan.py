@@ -377,23 +377,33 @@ def clock_port(net, cache):
 
 
 def chain_step(net):
-    """The next scan element on a net: ('flop', inst), ('lockup', inst), ('port', name) or None."""
+    """The next scan elements seen from a net, through any buffers: ('flop', inst),
+    ('lockup', inst) or ('port', name)."""
     steps = []
-    for bterm in net.getBTerms():
-        if bterm.getIoType() == "OUTPUT" and bterm.getName().startswith("scan_out["):
-            steps.append(("port", bterm.getName()))
-    for iterm in net.getITerms():
-        if not iterm.isInputSignal():
+    nets = [net]
+    seen = set()
+    while nets:
+        current = nets.pop()
+        if current.getName() in seen:
             continue
-        inst = iterm.getInst()
-        master = inst.getMaster().getName()
-        pin = iterm.getMTerm().getName()
-        if master.startswith("SDF") and pin == "SI":
-            steps.append(("flop", inst))
-        elif master.startswith("DLL") and pin == "D" and inst.getName().startswith("scan_"):
-            steps.append(("lockup", inst))
-        elif master.startswith("BUF") and inst.getName().startswith("scan_"):
-            steps.append(("buffer", inst))
+        seen.add(current.getName())
+        for bterm in current.getBTerms():
+            if bterm.getIoType() == "OUTPUT" and bterm.getName().startswith("scan_out["):
+                steps.append(("port", bterm.getName()))
+        for iterm in current.getITerms():
+            if not iterm.isInputSignal():
+                continue
+            inst = iterm.getInst()
+            master = inst.getMaster().getName()
+            pin = iterm.getMTerm().getName()
+            if master.startswith("SDF") and pin == "SI":
+                steps.append(("flop", inst))
+            elif master.startswith("DLL") and pin == "D" and inst.getName().startswith("scan_"):
+                steps.append(("lockup", inst))
+            elif master.startswith(("BUF", "HB")):
+                output = output_iterm(inst)
+                if output is not None and output.getNet() is not None:
+                    nets.append(output.getNet())
     return steps
 
 
@@ -433,9 +443,6 @@ def check_chains(checker, block):
                 if not ended:
                     problems.append(f"chain {chain} ends on {item}")
                 break
-            if kind == "buffer":
-                net = output_iterm(item).getNet()
-                continue
             if kind == "lockup":
                 pending_lockup = item
                 net = item.findITerm("Q").getNet()

@@ -42,3 +42,8 @@ reason = "scan flops are swapped in and the chains stitched after global placeme
 what = "unread_input"
 names = ["probe_tdata[44]", "probe_tdata[45]", "probe_tdata[46]", "probe_tdata[47]", "probe_tdata[48]", "probe_tdata[49]", "probe_tdata[50]", "probe_tdata[51]", "probe_tdata[52]", "probe_tdata[53]", "probe_tdata[54]", "probe_tdata[55]", "probe_tdata[56]", "probe_tdata[57]", "probe_tdata[58]", "probe_tdata[59]", "probe_tdata[60]", "probe_tdata[61]", "probe_tdata[62]", "probe_tdata[63]"]
 reason = "bits 63:44 of a probe beat carry nothing and are ignored"
+
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latches where a scan chain passes from one clock's flops to the other's"

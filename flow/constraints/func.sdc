@@ -2,5 +2,6 @@
 
 source [file join [file dirname [info script]] peq_solver.sdc]
 
-# Functional mode: scan shift off. The flow reads peq_solver.sdc alone, so that shift paths also get hold repair.
+# Scan shift is held off. The flow's stages from scan stitching on read peq_solver.sdc
+# alone, so that shift paths also get hold repair.
 set_case_analysis 0 [get_ports scan_en]

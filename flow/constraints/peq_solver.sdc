@@ -1,4 +1,4 @@
-# peq_solver functional constraints (ps, fF); scan_en is left free here
+# peq_solver functional constraints in ps and fF, with scan_en left free
 
 # core_clk
 create_clock -name core_clk -period 943 [get_ports core_clk]

@@ -175,6 +175,13 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
 }
 puts "Scan: $lockups lockup latches"
 
+# Electrical repair
+# scan_en now reaches every scan flop. It is buffered here under the flow's constraints,
+# where it is free, since as one net its slew reached the macro enables that it gates.
+read_constraints $::env(FLOW_SDC)
+estimate_parasitics -placement
+repair_design
+
 global_connect
 write_db $::env(STAGE_OUT)
 write_def [file rootname $::env(STAGE_OUT)].def
