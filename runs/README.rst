@@ -5,7 +5,8 @@ Each row is one run of the flow or of synthesis alone. Placed timing is at
 SS in mode ``func`` with ideal clocks, 5% OCV and the specification's
 uncertainty, from ``flow/scripts/report.tcl``. Hold before the clock tree
 is not meaningful and is listed only as read. No run has reached global
-routing yet, so overflow and DRC counts are open.
+routing yet, so overflow and DRC counts are open. P4 and P5 are runs of
+``.ci/run`` on clean clones.
 
 .. list-table::
    :header-rows: 1
@@ -76,6 +77,28 @@ routing yet, so overflow and DRC counts are open.
      - not run
      - 8,918
      - ``p1_p3_placement.rst``
+   * - P4
+     - df8a6c0
+     - placement, repair and legalization
+     - 58,834
+     - -1,776.6 (logic -64.3)
+     - -3,151.1
+     - -32.5
+     - not run
+     - not run
+     - 8,882
+     - ``p4_p5_scan_enable.rst``
+   * - P5
+     - 50d7409
+     - placement, repair, legalization, stitching
+     - 58,834
+     - -64.3
+     - -388.9
+     - -32.5
+     - not run
+     - not run
+     - 8,882
+     - ``p4_p5_scan_enable.rst``
 
 Sign-off runs on the RTL
 ------------------------

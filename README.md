@@ -8,10 +8,11 @@ with six radix-4 reciprocal units, and multiplies it into the modem's current
 coefficient set. It is a flat ASAP7 hard macro for 1.06 GHz (943 ps) at SS,
 with seven SRAM macros and two butterflies.
 
-![Placed layout, run P3](runs/images/p3_placed.png)
+![Placed layout, run P5](runs/images/p5_placed.png)
 
 The design is **not signed off**. It has been synthesized and placed at
-943 ps. Clock trees, routing, GDS and a whole sign-off run have not been done.
+943 ps, and the figures below are from commit 50d7409 unless a row names
+another. Clock trees, routing, GDS and a whole sign-off run have not been done.
 
 ## Targets and results
 
@@ -22,12 +23,12 @@ Figures come from the run named in the last column. Runs are listed in
 |---|---|---|---|
 | Sustained solve interval, 2 butterflies | at most 17,000 cycles | 16,450 cycles | signoff run `function2`, workload run (2a155be) |
 | Reciprocal latency | at most 17 cycles | 15 cycles | `tests/unit/reciprocal_unit/run.sh` (9479bb2) |
-| Setup at SS, func, placed | 0 ps (placement exit: -47 ps) | -18.3 ps WNS, -102.2 ps TNS | P3 (9479bb2) |
-| Utilization at floorplan | 56% | 56.0% | P3 (9479bb2) |
-| Aspect ratio | at most 1.2 | 1.096 (core 199.80 x 182.25 um) | P3 (9479bb2) |
-| Scan chains | 12, within 10% | 12 of 553 to 554 flops | P3 (9479bb2) |
+| Setup at SS, func, placed | 0 ps (placement exit: -47 ps) | -64.3 ps WNS, -388.9 ps TNS (P3 of 9479bb2: -18.3 ps) | P5 (50d7409) |
+| Utilization at floorplan | 56% | 56.0% | P5 (50d7409) |
+| Aspect ratio | at most 1.2 | 1.094 (core 199.42 x 182.25 um) | P5 (50d7409) |
+| Scan chains | 12, within 10% | 12 of 553 to 554 flops | P5 (50d7409) |
 | SLVT share | at most 32% of cells | 13.7% after synthesis | P3 (9479bb2) |
-| Cells | about 51,000 placed, ceiling 102,000 | 59,335 after synthesis | P3 (9479bb2) |
+| Cells | about 51,000 placed, ceiling 102,000 | 58,834 after synthesis | P5 (50d7409) |
 | Hold at SS and FF | 0 ps | not run (no clock tree) | |
 | Port budgets, IR drop, DRC, LVS | see the limits | not run | |
 
@@ -40,12 +41,15 @@ full RTL, the unit testbenches, the top-level bench (eight runs, with
 coverage at 90% in signoff run `function1` of commit 1a8d569 and the
 mutants check passing in `function2` of 2a155be), the constraints for both
 modes, and the flow through global placement with a floorplan check and
-`signoff run --early` passing on the placed database (P2).
+`signoff run --early` passing on the placed database (P5).
 
 Open, and listed in `signoff/pending` where sign-off sees them:
 
-- Placed setup at SS is 18.3 ps short in P3, which is inside the 5% allowed
-  for leaving placement. Repair after the clock tree has not been run.
+- Placed setup at SS is 64.3 ps short in P5 (the current flow), over the
+  47 ps allowed for leaving placement. The worst path is the divisor add in
+  the regularized inverse (a 4:2 compression and a 33-bit add in one
+  cycle). P3 had placed the same RTL logic at -18.3 ps before the repair
+  and stitching changes moved the placement.
 - One drawn mutant survives (signoff run `function2`, commit 2a155be):
   `window_length[11]` stuck at 0 in the noise count, which no input can show
   because the noise sum is zero whenever that bit matters
