@@ -230,9 +230,29 @@ module regularized_inverse (
     .gated_clk(divisor_clk)
   );
 
+  // The add is written as a Kogge-Stone prefix adder, six levels of generate and propagate,
+  // because synthesis without ABC maps a plain + to a carry chain of about 20 gates, which
+  // with the compression ahead of it left this stage 64 ps short at the slow corner.
+  function automatic logic [32:0] prefix_add(input logic [32:0] a, input logic [32:0] b);
+    logic [32:0] generate_bits;
+    logic [32:0] propagate_bits;
+    logic [32:0] half_sum;
+    half_sum = a ^ b;
+    generate_bits = a & b;
+    propagate_bits = half_sum;
+    for (int span = 1; span < 33; span = span * 2) begin
+      for (int bit_index = 32; bit_index >= span; bit_index--) begin
+        generate_bits[bit_index] = generate_bits[bit_index]
+                                   | (propagate_bits[bit_index] & generate_bits[bit_index - span]);
+        propagate_bits[bit_index] = propagate_bits[bit_index] & propagate_bits[bit_index - span];
+      end
+    end
+    prefix_add = half_sum ^ {generate_bits[31:0], 1'b0};
+  endfunction
+
   always_ff @(posedge divisor_clk) begin
     divisor_unit <= square_unit;
-    divisor <= final_sum + final_carry;
+    divisor <= prefix_add(final_sum, final_carry);
   end
 
   // Reciprocal units
