@@ -340,8 +340,11 @@ The minimum lengths are 16 ``core_clk`` cycles for ``core_rst_n`` and 8
 with the other, at any time.
 
 While the core is in reset ``probe_tready``, ``coef_in_tready``,
-``coef_req_valid`` and ``coef_out_tvalid`` are low. A set on ``coef_out_*``
-is cut short by a core reset. While ``cfg_clk``'s domain is in reset
+``coef_req_valid``, ``coef_out_tvalid`` and ``coef_out_tlast`` are low. A
+set on ``coef_out_*`` is cut short by a core reset. Data outputs
+(``coef_out_tdata``, ``coef_out_tuser`` and ``coef_req_modem``) are
+undefined until their valid is first asserted, and may be unknown in
+simulation until then. While ``cfg_clk``'s domain is in reset
 ``csr_awready``, ``csr_wready``, ``csr_arready``, ``csr_bvalid``,
 ``csr_rvalid`` and ``csr_irq`` are low.
 

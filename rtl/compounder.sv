@@ -480,6 +480,7 @@ module compounder (
   always_ff @(posedge clk) begin
     if (reset) begin
       coef_out_tvalid <= 1'b0;
+      coef_out_tlast <= 1'b0;
       out_accepted <= 1'b0;
       set_done <= 1'b0;
     end else begin
@@ -487,6 +488,7 @@ module compounder (
       set_done <= coef_out_tvalid && coef_out_tready && coef_out_tlast;
       if (out_load) begin
         coef_out_tvalid <= 1'b1;
+        coef_out_tlast <= assembly_last;
       end else if (coef_out_tready) begin
         coef_out_tvalid <= 1'b0;
       end
@@ -503,7 +505,6 @@ module compounder (
   always_ff @(posedge out_clk) begin
     coef_out_tdata <= {assembly_high, assembly_low};
     coef_out_tuser <= modem;
-    coef_out_tlast <= assembly_last;
   end
 
   // Operating rules

@@ -230,29 +230,20 @@ module regularized_inverse (
     .gated_clk(divisor_clk)
   );
 
-  // The add is written as a Kogge-Stone prefix adder, six levels of generate and propagate,
-  // because synthesis without ABC maps a plain + to a carry chain of about 20 gates, which
-  // with the compression ahead of it left this stage 64 ps short at the slow corner.
-  function automatic logic [32:0] prefix_add(input logic [32:0] a, input logic [32:0] b);
-    logic [32:0] generate_bits;
-    logic [32:0] propagate_bits;
-    logic [32:0] half_sum;
-    half_sum = a ^ b;
-    generate_bits = a & b;
-    propagate_bits = half_sum;
-    for (int span = 1; span < 33; span = span * 2) begin
-      for (int bit_index = 32; bit_index >= span; bit_index--) begin
-        generate_bits[bit_index] = generate_bits[bit_index]
-                                   | (propagate_bits[bit_index] & generate_bits[bit_index - span]);
-        propagate_bits[bit_index] = propagate_bits[bit_index] & propagate_bits[bit_index - span];
-      end
-    end
-    prefix_add = half_sum ^ {generate_bits[31:0], 1'b0};
-  endfunction
+  // The add is split at bit 16 with the upper half formed for both carries, because
+  // synthesis without ABC maps a plain 33-bit + to a ripple of about 20 gates, which with
+  // the compression ahead of it left this stage 64 ps short at the slow corner.
+  logic [16:0] low_sum;
+  logic [16:0] high_sum;
+  logic [16:0] high_sum_carry;
+
+  assign low_sum = {1'b0, final_sum[15:0]} + {1'b0, final_carry[15:0]};
+  assign high_sum = final_sum[32:16] + final_carry[32:16];
+  assign high_sum_carry = final_sum[32:16] + final_carry[32:16] + 17'd1;
 
   always_ff @(posedge divisor_clk) begin
     divisor_unit <= square_unit;
-    divisor <= prefix_add(final_sum, final_carry);
+    divisor <= {low_sum[16] ? high_sum_carry : high_sum, low_sum[15:0]};
   end
 
   // Reciprocal units
