@@ -98,3 +98,89 @@ place: flow-report
 ci-flow: place
 	openroad -no_init -no_splash -exit -python scripts/check_floorplan.py \
 	  --floorplan $(FLOW_DIR)/2_floorplan.odb --placed $(FLOW_DIR)/5_place.odb
+
+# Stages after placement run with the slow and fast libraries, on flow.sdc with scan_en
+# free, so that shift paths also get hold repair.
+FLOW_BOTH = FLOW_CORNERS="slow fast" FLOW_SDC=flow/constraints/flow.sdc
+FLOW_LATE = $(FLOW_COMMON) flow/constraints/peq_solver.sdc flow/constraints/flow.sdc
+
+.PHONY: cts grt route eco final gds layout
+
+# Clock trees and repair
+cts: flow-stitch
+	$(call flow_stage,cts,$(FLOW_SCRIPTS)/cts.tcl $(FLOW_LATE) $(FLOW_DIR)/5_place.odb,,$(FLOW_DIR)/6_cts.odb,\
+	  $(call flow_openroad,cts.tcl,$(FLOW_DIR)/5_place.odb,$(FLOW_DIR)/6_cts.odb,$(FLOW_BOTH)))
+	@grep -A3 "^After repair" $(FLOW_DIR)/logs/cts.log | tail -3
+
+# Global routing and repair
+grt: cts
+	$(call flow_stage,grt,$(FLOW_SCRIPTS)/global_route.tcl $(FLOW_LATE) $(FLOW_DIR)/6_cts.odb,,$(FLOW_DIR)/7_grt.odb,\
+	  $(call flow_openroad,global_route.tcl,$(FLOW_DIR)/6_cts.odb,$(FLOW_DIR)/7_grt.odb,$(FLOW_BOTH) STAGE_REPORTS=$(FLOW_DIR)/reports/grt))
+
+# Fill and detailed routing
+route: grt
+	$(call flow_stage,route,$(FLOW_SCRIPTS)/detail_route.tcl $(FLOW_COMMON) $(FLOW_DIR)/7_grt.odb,,$(FLOW_DIR)/8_route.odb,\
+	  $(call flow_openroad,detail_route.tcl,$(FLOW_DIR)/7_grt.odb,$(FLOW_DIR)/8_route.odb,STAGE_REPORTS=$(FLOW_DIR)/reports/route))
+
+# Timing ECO on the routed database
+eco: route
+	$(call flow_stage,eco,$(FLOW_SCRIPTS)/eco.tcl $(FLOW_LATE) $(FLOW_DIR)/8_route.odb,,$(FLOW_DIR)/9_eco.odb,\
+	  $(call flow_openroad,eco.tcl,$(FLOW_DIR)/8_route.odb,$(FLOW_DIR)/9_eco.odb,$(FLOW_BOTH) STAGE_REPORTS=$(FLOW_DIR)/reports/eco))
+
+# Final database, DEF, netlist, parasitics and reports
+final: eco
+	$(call flow_stage,final,$(FLOW_SCRIPTS)/final.tcl $(FLOW_LATE) $(FLOW_DIR)/9_eco.odb,,$(FLOW_DIR)/10_final.odb,\
+	  $(call flow_openroad,final.tcl,$(FLOW_DIR)/9_eco.odb,$(FLOW_DIR)/10_final.odb,$(FLOW_BOTH) STAGE_OUT_DIR=$(FLOW_DIR) STAGE_REPORTS=$(FLOW_DIR)/reports/final))
+	@cat $(FLOW_DIR)/reports/final/summary.rpt
+
+# GDS, streamed by the platform's KLayout script with its layer map. The DEF goes into the
+# ORFS results folder, since the generated .lyt finds the LEFs relative to it.
+gds: final
+	$(call flow_stage,gds,$(FLOW_DIR)/10_final.def,,$(FLOW_DIR)/10_final.gds,\
+	  mkdir -p $(FLOW_SYNTH) && cp $(FLOW_DIR)/10_final.def $(FLOW_SYNTH)/6_final.def && \
+	  $(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(abspath $(FLOW_ORFS)) do-gds && \
+	  cp $(FLOW_SYNTH)/6_final.gds $(FLOW_DIR)/10_final.gds)
+
+layout: gds
+
+# Hand-off views
+# Every view has a session of its own, and each Liberty corner is written with only that
+# corner loaded: with both loaded, the fast model takes the slow clock-to-output.
+VIEWS_DIR = $(FLOW_DIR)/views
+VIEWS_DB = $(FLOW_DIR)/10_final.odb
+VIEWS_INPUTS = $(FLOW_SCRIPTS)/views.tcl $(FLOW_COMMON) $(VIEWS_DB)
+VIEWS_SDC_FILES = flow/constraints/peq_solver.sdc flow/constraints/func.sdc flow/constraints/views.sdc
+VIEWS_SPEF = $(VIEWS_DIR)/peq_solver.spef
+
+# $(1) view, $(2) output, $(3) more environment
+flow_view = $(call flow_openroad,views.tcl,$(VIEWS_DB),,VIEW_KIND=$(1) VIEW_OUT=$(2) $(3))
+
+.PHONY: views views-files views-lef views-netlist views-liberty views-sdc
+
+# GDS and the final stage's SPEF, as written
+views-files: gds
+	@mkdir -p $(VIEWS_DIR)
+	cp $(FLOW_DIR)/10_final.gds $(VIEWS_DIR)/peq_solver.gds
+	cp $(FLOW_DIR)/10_final.spef $(VIEWS_SPEF)
+
+views-lef: final
+	$(call flow_stage,views_lef,$(VIEWS_INPUTS),,$(VIEWS_DIR)/peq_solver.lef,\
+	  $(call flow_view,lef,$(VIEWS_DIR)/peq_solver.lef))
+
+views-netlist: final
+	$(call flow_stage,views_netlist,$(VIEWS_INPUTS),,$(VIEWS_DIR)/peq_solver.v,\
+	  $(call flow_view,netlist,$(VIEWS_DIR)/peq_solver.v))
+
+views-liberty: views-files
+	$(call flow_stage,views_ss,$(VIEWS_INPUTS) $(VIEWS_SDC_FILES) $(VIEWS_SPEF),slow,$(VIEWS_DIR)/peq_solver_ss.lib,\
+	  $(call flow_view,liberty,$(VIEWS_DIR)/peq_solver_ss.lib,FLOW_CORNERS=slow VIEW_SDC=flow/constraints/views.sdc VIEW_SPEF=$(VIEWS_SPEF)))
+	$(call flow_stage,views_ff,$(VIEWS_INPUTS) $(VIEWS_SDC_FILES) $(VIEWS_SPEF),fast,$(VIEWS_DIR)/peq_solver_ff.lib,\
+	  $(call flow_view,liberty,$(VIEWS_DIR)/peq_solver_ff.lib,FLOW_CORNERS=fast VIEW_SDC=flow/constraints/views.sdc VIEW_SPEF=$(VIEWS_SPEF)))
+
+# The integrator's SDC is the functional mode as signed off, driver included, with each
+# port budget's reference register written out by name.
+views-sdc: views-files
+	$(call flow_stage,views_sdc,$(VIEWS_INPUTS) $(VIEWS_SDC_FILES) $(VIEWS_SPEF),,$(VIEWS_DIR)/peq_solver.sdc,\
+	  $(call flow_view,sdc,$(VIEWS_DIR)/peq_solver.sdc,FLOW_CORNERS=slow VIEW_SDC=flow/constraints/func.sdc VIEW_SPEF=$(VIEWS_SPEF)))
+
+views: views-files views-lef views-netlist views-liberty views-sdc

@@ -32,7 +32,10 @@ foreach macro {fakeram7_2048x39 fakeram_256x128 fakeram7_256x32} {
 }
 
 # Drivers and loads
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
+# The hand-off views leave the drivers to the chip (views.sdc).
+if {![info exists ::skip_driving_cell]} {
+  set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
+}
 set_load 5 [all_outputs]
 
 source /opt/signoff/sdc.tcl

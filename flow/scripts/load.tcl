@@ -5,14 +5,28 @@ set lib_dir $platform_dir/lib/NLDM
 
 source $platform_dir/liberty_suppressions.tcl
 
-# LVT is read first, so that its units (ps, fF) are the session's
-foreach flavour {LVT RVT SLVT} {
-  foreach group {INVBUF AO OA SIMPLE SEQ} {
-    read_liberty [lindex [glob $lib_dir/asap7sc7p5t_${group}_${flavour}_SS_nldm_*.lib*] 0]
-  }
+# LVT is read first, so that its units (ps, fF) are the session's. FLOW_CORNERS = "slow fast"
+# loads the FF libraries as a second corner, for the repairs after the clock tree.
+set lib_sets {
+  SS {AO 211120 .gz OA 211120 .gz SIMPLE 211120 .gz INVBUF 220122 .gz SEQ 220123 {}}
+  FF {AO 211120 .gz OA 211120 .gz SIMPLE 211120 .gz INVBUF 220122 .gz SEQ 220123 {}}
 }
-foreach ram {fakeram7_2048x39 fakeram_256x128 fakeram7_256x32} {
-  read_liberty $lib_dir/$ram.lib
+set corners [expr {[info exists ::env(FLOW_CORNERS)] ? $::env(FLOW_CORNERS) : "slow"}]
+if {[llength $corners] > 1} {
+  define_corners {*}$corners
+}
+foreach corner $corners {
+  set tag [dict get {slow SS fast FF} $corner]
+  set corner_arg [expr {[llength $corners] > 1 ? [list -corner $corner] : {}}]
+  foreach flavour {LVT RVT SLVT} {
+    foreach {group date suffix} [dict get $lib_sets $tag] {
+      read_liberty {*}$corner_arg $lib_dir/asap7sc7p5t_${group}_${flavour}_${tag}_nldm_${date}.lib$suffix
+    }
+  }
+  # The SRAMs have one view, which serves both corners with the SDC's 10% derate.
+  foreach ram {fakeram7_2048x39 fakeram_256x128 fakeram7_256x32} {
+    read_liberty {*}$corner_arg $lib_dir/$ram.lib
+  }
 }
 
 read_db $::env(STAGE_IN)

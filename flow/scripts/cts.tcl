@@ -1,0 +1,203 @@
+# Clock trees for core_clk and cfg_clk, the SRAMs on the register tree, then timing repair
+# at the slow and fast corners
+
+source $::env(FLOW_SCRIPTS)/load.tcl
+read_constraints $::env(FLOW_SDC)
+
+set block [ord::get_db_block]
+
+proc slack_summary {label} {
+  puts "$label:"
+  foreach corner {slow fast} {
+    puts "Corner $corner"
+    report_checks -path_delay max -corner $corner -group_path_count 1 -format end -digits 1
+    report_checks -path_delay min -corner $corner -group_path_count 1 -format end -digits 1
+  }
+  report_tns -digits 1
+  report_wns -digits 1
+  report_worst_slack -min -digits 1
+}
+
+# The platform estimates clock wires at 51 ohm/um. The trees are routed on M4 to M7 and
+# mostly on M5, which has about 19.
+set_wire_rc -clock -layer M5
+
+# SRAM clock pins
+# The tree builder would give the seven SRAMs a macro tree of their own, clocked apart
+# from the registers that they talk to. They leave the root net here and are hung on the
+# nearest leaf of the register tree after it is built.
+set srams {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getType] ne "BLOCK"} continue
+  set clk_pin [$inst findITerm clk]
+  set root [$clk_pin getNet]
+  lappend srams [list $inst $clk_pin $root]
+  $clk_pin disconnect
+}
+
+# Leaf clusters of at most 20 sinks within 40 um keep the clock-pin slew near sign-off's
+# 60 ps at the typical corner. The stock clusters left leaves at 82 ps at the slow corner.
+clock_tree_synthesis -root_buf BUFx12f_ASAP7_75t_L -buf_list {BUFx12f_ASAP7_75t_L BUFx8_ASAP7_75t_L} \
+  -sink_clustering_enable -sink_clustering_size 20 -sink_clustering_max_diameter 40 -repair_clock_nets
+
+# A leaf of a root's tree: a net driven by a tree buffer whose input chain reaches the root
+# through buffers only (not through a clock gate), and which drives registers.
+proc tree_root {net} {
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL"} { return $net }
+  set master [[$driver getInst] getMaster]
+  if {![string match BUF* [$master getName]]} { return "" }
+  set input [[[$driver getInst] findITerm A] getNet]
+  if {$input eq "NULL"} { return "" }
+  return [tree_root $input]
+}
+
+proc pin_centre {iterm} {
+  set box [$iterm getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+set leaves {}
+foreach net [$block getNets] {
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL" || ![string match clkbuf* [[$driver getInst] getName]]} continue
+  set registers 0
+  foreach iterm [$net getITerms] {
+    if {[[$iterm getMTerm] getName] eq "CLK"
+        && [regexp {^S?DFF|^SDF} [[[$iterm getInst] getMaster] getName]]} {
+      incr registers
+    }
+  }
+  if {$registers == 0} continue
+  lappend leaves [list $net [tree_root $net] {*}[pin_centre $driver]]
+}
+
+# Each SRAM gets a buffer of its own beside its clock pin, fed from the net above the
+# nearest leaf buffer, so that it is clocked at the leaf level without loading a leaf net
+# with a long branch.
+foreach sram $srams {
+  lassign $sram inst clk_pin root
+  lassign [pin_centre $clk_pin] x y
+  set best ""
+  foreach leaf $leaves {
+    lassign $leaf net leaf_root lx ly
+    if {$leaf_root ne $root} continue
+    set distance [expr {abs($lx - $x) + abs($ly - $y)}]
+    if {$best eq "" || $distance < $best_distance} {
+      set best $net
+      set best_distance $distance
+    }
+  }
+  if {$best eq ""} {
+    error "no leaf of [$root getName] for [$inst getName]"
+  }
+  set parent [[[[$best getFirstOutput] getInst] findITerm A] getNet]
+  set name [string map {. _} [$inst getName]]_clk
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx6f_ASAP7_75t_L] $name]
+  set branch [odb::dbNet_create $block $name]
+  $branch setSigType CLOCK
+  [$buffer findITerm A] connect $parent
+  [$buffer findITerm Y] connect $branch
+  $clk_pin connect $branch
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  puts [format "SRAM %s clocked from %s, beside leaf %s %.1f um away" [$inst getName] [$parent getName] \
+    [$best getName] [expr {$best_distance / double([$block getDbUnitsPerMicron])}]]
+}
+
+# Lockup latches
+# Stitching tied each latch to the clock net of the flop ahead of it, which the tree has
+# since split. The latch moves to that flop's leaf net.
+proc chain_driver {net} {
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL"} { return "" }
+  set inst [$driver getInst]
+  if {[regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} {
+    return [chain_driver [[$inst findITerm A] getNet]]
+  }
+  return $inst
+}
+
+foreach inst [$block getInsts] {
+  if {![string match scan_lockup_* [$inst getName]]} continue
+  set flop [chain_driver [[$inst findITerm D] getNet]]
+  if {$flop eq "" || [$flop findITerm CLK] eq "NULL"} {
+    error "no flop ahead of [$inst getName]"
+  }
+  set clk_pin [$inst findITerm CLK]
+  $clk_pin disconnect
+  $clk_pin connect [[$flop findITerm CLK] getNet]
+}
+
+# Long branches left by the moves above
+repair_clock_nets
+
+# cfg_clk balance
+# The chip delivers both clocks edge-aligned, but cfg_clk's tree of about 30 sinks is some
+# 200 ps shorter than core_clk's, which the crossings would take as skew (hold on every
+# cfg-to-core path, setup the other way). A chain of buffers at the cfg_clk port makes up
+# the difference in mean arrival at the slow corner.
+set ::clock_tree_built 1
+set_propagated_clock [all_clocks]
+read_constraints $::env(FLOW_SDC)
+estimate_parasitics -placement
+
+proc balance_gap {} {
+  expr {[mean_clock_arrival core_clk slow] - [mean_clock_arrival cfg_clk slow]}
+}
+
+proc insert_root_buffer {port master_name} {
+  set block [ord::get_db_block]
+  set bterm [$block findBTerm $port]
+  set net [$bterm getNet]
+  set index [incr ::balance_buffers]
+  set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master_name] ${port}_balance_$index]
+  set branch [odb::dbNet_create $block ${port}_balance_$index]
+  $branch setSigType CLOCK
+  foreach iterm [$net getITerms] {
+    $iterm disconnect
+    $iterm connect $branch
+  }
+  [$inst findITerm A] connect $net
+  [$inst findITerm Y] connect $branch
+  set box [$bterm getBBox]
+  $inst setLocation [$box xMin] [expr {[$box yMin] + 2000}]
+  $inst setPlacementStatus PLACED
+}
+
+set ::balance_buffers 0
+set gap [balance_gap]
+puts [format "cfg_clk balance: gap %.1f ps before" $gap]
+if {$gap > 10} {
+  insert_root_buffer cfg_clk BUFx4_ASAP7_75t_L
+  estimate_parasitics -placement
+  set step [expr {$gap - [balance_gap]}]
+  set more [expr {$step > 0 ? int(round([balance_gap] / $step)) : 0}]
+  for {set i 0} {$i < $more} {incr i} {
+    insert_root_buffer cfg_clk BUFx4_ASAP7_75t_L
+  }
+  estimate_parasitics -placement
+  puts [format "cfg_clk balance: %d buffers of %.1f ps, gap %.1f ps after" $::balance_buffers $step [balance_gap]]
+}
+global_connect
+detailed_placement
+
+# Port budgets now count from the built tree's mean arrival.
+read_constraints $::env(FLOW_SDC)
+estimate_parasitics -placement
+report_clock_skew -digits 1
+slack_summary "Before repair"
+
+# Repair
+# Hold gets a 10 ps margin over the SDC's uncertainty, since routing moves the arrivals.
+repair_design
+repair_timing -setup -repair_tns 100 -verbose
+repair_timing -hold -hold_margin 10 -verbose
+detailed_placement
+global_connect
+check_placement -verbose
+estimate_parasitics -placement
+slack_summary "After repair"
+report_clock_skew -digits 1
+
+write_db $::env(STAGE_OUT)

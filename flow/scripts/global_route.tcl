@@ -1,0 +1,54 @@
+# Global routing on M2 to M7, then repair with global-route parasitics at both corners
+
+source $::env(FLOW_SCRIPTS)/load.tcl
+set ::clock_tree_built 1
+read_constraints $::env(FLOW_SDC)
+set_propagated_clock [all_clocks]
+
+set reports $::env(STAGE_REPORTS)
+file mkdir $reports
+
+proc slack_summary {label} {
+  puts "$label:"
+  foreach corner {slow fast} {
+    puts "Corner $corner"
+    report_checks -path_delay max -corner $corner -group_path_count 1 -format end -digits 1
+    report_checks -path_delay min -corner $corner -group_path_count 1 -format end -digits 1
+  }
+  report_tns -digits 1
+  report_wns -digits 1
+  report_worst_slack -min -digits 1
+}
+
+# Layers
+# M8 and M9 carry only the grid. The platform's uniform 0.25 reduction is kept.
+set_routing_layers -signal M2-M7 -clock M4-M7
+set_global_routing_layer_adjustment M2-M7 0.25
+
+pin_access
+global_route -congestion_iterations 30 -congestion_report_file $reports/congestion.rpt -verbose
+
+estimate_parasitics -global_routing
+slack_summary "After global route"
+
+# Repair
+repair_design
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $reports/congestion_repair_design.rpt
+
+estimate_parasitics -global_routing
+repair_timing -setup -repair_tns 100 -verbose
+repair_timing -hold -hold_margin 5 -verbose
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $reports/congestion_repair_timing.rpt
+
+check_placement -verbose
+estimate_parasitics -global_routing
+slack_summary "After repair"
+report_checks -path_delay max -corner slow -fields {slew capacitance fanout} -digits 1 > $reports/setup_worst.rpt
+report_checks -path_delay min -corner fast -fields {slew capacitance fanout} -digits 1 > $reports/hold_worst.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/electrical.rpt
+
+write_db $::env(STAGE_OUT)
