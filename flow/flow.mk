@@ -102,7 +102,7 @@ ci-flow: place
 # Stages after placement run with the slow and fast libraries, on flow.sdc with scan_en
 # free, so that shift paths also get hold repair.
 FLOW_BOTH = FLOW_CORNERS="slow fast" FLOW_SDC=flow/constraints/flow.sdc
-FLOW_LATE = $(FLOW_COMMON) flow/constraints/peq_solver.sdc flow/constraints/flow.sdc
+FLOW_LATE = $(FLOW_COMMON) $(FLOW_SCRIPTS)/slack.tcl flow/constraints/peq_solver.sdc flow/constraints/flow.sdc
 
 .PHONY: cts grt route eco final gds layout
 

@@ -11,7 +11,10 @@ import os
 import re
 import sys
 
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+
 import odb
+from checks import Checker, load
 
 CHAINS = 12
 BALANCE = 1.10
@@ -22,27 +25,8 @@ PATH_CELLS = ("BUF", "HB", "INV", "CKINV")
 GATE_CELLS = ("ICG",)
 
 
-class Checker:
-    def __init__(self):
-        self.failures = 0
-
-    def result(self, name, passed, detail):
-        print(f"{'PASS' if passed else 'FAIL'} {name}: {detail}")
-        if not passed:
-            self.failures += 1
-
-
 class ChainBreak(Exception):
     pass
-
-
-def load(path):
-    if not os.path.isfile(path):
-        raise RuntimeError(f"{path} does not exist")
-    db = odb.dbDatabase.create()
-    if odb.read_db(db, path) is None or db.getChip() is None:
-        raise RuntimeError(f"cannot read {path}")
-    return db.getChip().getBlock()
 
 
 def clock_port(net, cache):
@@ -154,7 +138,7 @@ def main():
 
     checker = Checker()
     try:
-        block = load(arguments.db)
+        _, block = load(arguments.db)
 
         # Ports
         ports = collections.Counter()
@@ -218,8 +202,7 @@ def main():
     except Exception as error:  # a check that can't run fails
         checker.result("check", False, f"could not run: {error}")
 
-    print(f"check_chains: {checker.failures} failed")
-    sys.exit(1 if checker.failures else 0)
+    checker.finish("check_chains")
 
 
 if __name__ == "__main__":

@@ -10,7 +10,10 @@ import os
 import statistics
 import sys
 
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+
 from openroad import Design, Tech
+from checks import Checker
 
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 CLOCKS = ("core_clk", "cfg_clk")
@@ -20,16 +23,6 @@ MAX_SLEW_PS = 60.0
 
 TREE_CELLS = ("BUF", "HB", "INV", "CKINV")
 GATE_CELLS = ("ICG",)
-
-
-class Checker:
-    def __init__(self):
-        self.failures = 0
-
-    def result(self, name, passed, detail):
-        print(f"{'PASS' if passed else 'FAIL'} {name}: {detail}")
-        if not passed:
-            self.failures += 1
 
 
 def tcl(design, command):
@@ -222,8 +215,7 @@ def main():
     except Exception as error:  # a check that can't run fails
         checker.result("check", False, f"could not run: {error}")
 
-    print(f"check_clock_tree: {checker.failures} failed")
-    sys.exit(1 if checker.failures else 0)
+    checker.finish("check_clock_tree")
 
 
 if __name__ == "__main__":

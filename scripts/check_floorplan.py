@@ -10,7 +10,10 @@ import math
 import os
 import sys
 
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+
 import odb
+from checks import Checker, load
 
 UTILIZATION = 0.56
 UTILIZATION_TOLERANCE = 0.01
@@ -40,25 +43,6 @@ SIDES = [
     ("csr_", "north", "M5"),
     ("", "south", "M5"),
 ]
-
-
-class Checker:
-    def __init__(self):
-        self.failures = 0
-
-    def result(self, name, passed, detail):
-        print(f"{'PASS' if passed else 'FAIL'} {name}: {detail}")
-        if not passed:
-            self.failures += 1
-
-
-def load(path):
-    if not os.path.isfile(path):
-        raise RuntimeError(f"{path} does not exist")
-    db = odb.dbDatabase.create()
-    if odb.read_db(db, path) is None or db.getChip() is None:
-        raise RuntimeError(f"cannot read {path}")
-    return db, db.getChip().getBlock()
 
 
 def microns(block, value):
@@ -502,8 +486,7 @@ def main():
     except Exception as error:  # a check that can't run fails
         checker.result("check", False, f"could not run: {error}")
 
-    print(f"check_floorplan: {checker.failures} failed")
-    sys.exit(1 if checker.failures else 0)
+    checker.finish("check_floorplan")
 
 
 if __name__ == "__main__":

@@ -10,7 +10,9 @@ import collections
 import os
 import sys
 
-import odb
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+
+from checks import Checker, load
 
 MAX_SHARE = 0.32
 
@@ -33,14 +35,9 @@ def main():
                         help="largest share of SLVT cells, as a fraction")
     arguments = parser.parse_args()
 
-    failures = 0
+    checker = Checker()
     try:
-        if not os.path.isfile(arguments.db):
-            raise RuntimeError(f"{arguments.db} does not exist")
-        db = odb.dbDatabase.create()
-        if odb.read_db(db, arguments.db) is None or db.getChip() is None:
-            raise RuntimeError(f"cannot read {arguments.db}")
-        block = db.getChip().getBlock()
+        _, block = load(arguments.db)
 
         counts = collections.Counter()
         areas = collections.Counter()
@@ -59,17 +56,13 @@ def main():
         share = counts["SL"] / total
         area_share = areas["SL"] / sum(areas.values())
         print(f"cells: {total} standard cells, LVT {counts['L']}, RVT {counts['R']}, SLVT {counts['SL']}")
-        passed = share <= arguments.max_share
-        failures += not passed
-        print(f"{'PASS' if passed else 'FAIL'} SLVT share: {counts['SL']} of {total} cells, "
-              f"{100 * share:.2f}% (limit {100 * arguments.max_share:.2f}%), "
-              f"{100 * area_share:.2f}% of cell area")
+        checker.result("SLVT share", share <= arguments.max_share,
+                       f"{counts['SL']} of {total} cells, {100 * share:.2f}% "
+                       f"(limit {100 * arguments.max_share:.2f}%), {100 * area_share:.2f}% of cell area")
     except Exception as error:  # a check that can't run fails
-        print(f"FAIL SLVT share: could not run: {error}")
-        failures += 1
+        checker.result("SLVT share", False, f"could not run: {error}")
 
-    print(f"check_slvt: {failures} failed")
-    sys.exit(1 if failures else 0)
+    checker.finish("check_slvt")
 
 
 if __name__ == "__main__":

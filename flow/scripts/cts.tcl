@@ -2,21 +2,10 @@
 # at the slow and fast corners
 
 source $::env(FLOW_SCRIPTS)/load.tcl
+source $::env(FLOW_SCRIPTS)/slack.tcl
 read_constraints $::env(FLOW_SDC)
 
 set block [ord::get_db_block]
-
-proc slack_summary {label} {
-  puts "$label:"
-  foreach corner {slow fast} {
-    puts "Corner $corner"
-    report_checks -path_delay max -corner $corner -group_path_count 1 -format end -digits 1
-    report_checks -path_delay min -corner $corner -group_path_count 1 -format end -digits 1
-  }
-  report_tns -digits 1
-  report_wns -digits 1
-  report_worst_slack -min -digits 1
-}
 
 # The platform estimates clock wires at 51 ohm/um. The trees are routed on M4 to M7 and
 # mostly on M5, which has about 19.

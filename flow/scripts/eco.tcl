@@ -1,6 +1,7 @@
 # Timing ECO on the routed database, with extracted parasitics at both corners
 
 source $::env(FLOW_SCRIPTS)/load.tcl
+source $::env(FLOW_SCRIPTS)/slack.tcl
 set ::clock_tree_built 1
 read_constraints $::env(FLOW_SDC)
 set_propagated_clock [all_clocks]
@@ -15,18 +16,6 @@ proc extract {spef} {
   foreach corner {slow fast} {
     read_spef -corner $corner $spef
   }
-}
-
-proc slack_summary {label} {
-  puts "$label:"
-  foreach corner {slow fast} {
-    puts "Corner $corner"
-    report_checks -path_delay max -corner $corner -group_path_count 1 -format end -digits 1
-    report_checks -path_delay min -corner $corner -group_path_count 1 -format end -digits 1
-  }
-  report_tns -digits 1
-  report_wns -digits 1
-  report_worst_slack -min -digits 1
 }
 
 extract $reports/before.spef

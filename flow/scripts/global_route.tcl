@@ -1,24 +1,13 @@
 # Global routing on M2 to M7, then repair with global-route parasitics at both corners
 
 source $::env(FLOW_SCRIPTS)/load.tcl
+source $::env(FLOW_SCRIPTS)/slack.tcl
 set ::clock_tree_built 1
 read_constraints $::env(FLOW_SDC)
 set_propagated_clock [all_clocks]
 
 set reports $::env(STAGE_REPORTS)
 file mkdir $reports
-
-proc slack_summary {label} {
-  puts "$label:"
-  foreach corner {slow fast} {
-    puts "Corner $corner"
-    report_checks -path_delay max -corner $corner -group_path_count 1 -format end -digits 1
-    report_checks -path_delay min -corner $corner -group_path_count 1 -format end -digits 1
-  }
-  report_tns -digits 1
-  report_wns -digits 1
-  report_worst_slack -min -digits 1
-}
 
 # Layers
 # M8 and M9 carry only the grid. The platform's uniform 0.25 reduction is kept.
