@@ -137,7 +137,8 @@ final: eco
 # ORFS results folder, since the generated .lyt finds the LEFs relative to it.
 gds: final
 	$(call flow_stage,gds,$(FLOW_DIR)/10_final.def,,$(FLOW_DIR)/10_final.gds,\
-	  mkdir -p $(FLOW_SYNTH) && cp $(FLOW_DIR)/10_final.def $(FLOW_SYNTH)/6_final.def && \
+	  mkdir -p $(FLOW_SYNTH) $(FLOW_ORFS)/logs/asap7/peq_solver/base && \
+	  cp $(FLOW_DIR)/10_final.def $(FLOW_SYNTH)/6_final.def && \
 	  $(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(abspath $(FLOW_ORFS)) do-gds && \
 	  cp $(FLOW_SYNTH)/6_final.gds $(FLOW_DIR)/10_final.gds)
 

@@ -23,7 +23,24 @@ slack_summary "Before ECO"
 set setup_slack [sta::worst_slack_cmd max]
 set hold_slack [sta::worst_slack_cmd min]
 
-if {$setup_slack >= 0 && $hold_slack >= 0} {
+# Tie cells with more than one load
+# Synthesis gives one tie cell to all the constant bits of a group of ports, and with its
+# weak drive the buffers behind it see over 400 ps of slew. Each load gets a tie of its own.
+set shared_ties {}
+foreach inst [$block getInsts] {
+  if {![regexp {^TIE(LO|HI)} [[$inst getMaster] getName]]} continue
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+    set loads {}
+    foreach load [[$iterm getNet] getITerms] {
+      if {[$load isInputSignal]} { lappend loads $load }
+    }
+    if {[llength $loads] > 1} { lappend shared_ties [list $inst $iterm [lrange $loads 1 end]] }
+  }
+}
+puts "ECO: [llength $shared_ties] tie cells with more than one load"
+
+if {$setup_slack >= 0 && $hold_slack >= 0 && [llength $shared_ties] == 0} {
   puts "ECO: setup and hold met, nothing to change"
   write_db $::env(STAGE_OUT)
   exit
@@ -36,14 +53,37 @@ foreach inst [$block getInsts] {
 }
 
 # Repair
-# Fill comes out so that new and resized cells can be placed, and goes back after.
+# Fill comes out so that new and resized cells can be placed, and goes back ahead of routing.
 remove_fillers
 global_route -start_incremental
+
+set split 0
+foreach tie $shared_ties {
+  lassign $tie inst output loads
+  foreach load $loads {
+    set name [$inst getName]_split_[incr split]
+    set copy [odb::dbInst_create $block [$inst getMaster] $name]
+    set net [odb::dbNet_create $block $name]
+    $load disconnect
+    $load connect $net
+    [$copy findITerm [[$output getMTerm] getName]] connect $net
+    $copy setLocation {*}[[$load getInst] getLocation]
+    $copy setPlacementStatus PLACED
+  }
+}
+
+# The resizer cannot work on extracted parasitics once the netlist has changed (EST-0104),
+# so the repairs see placement estimates.
+estimate_parasitics -placement
 if {$setup_slack < 0} {
   repair_timing -setup -repair_tns 100 -verbose
 }
-repair_timing -hold -hold_margin 2 -verbose
+if {$hold_slack < 0} {
+  repair_timing -hold -hold_margin 2 -verbose
+}
 detailed_placement
+filler_placement {DECAPx10_ASAP7_75t_* DECAPx6_ASAP7_75t_* DECAPx4_ASAP7_75t_* DECAPx2_ASAP7_75t_*
+  DECAPx1_ASAP7_75t_* FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}
 
 # Wires of every net on a new, moved or resized cell are removed, so that the incremental
 # global route and the detailed router connect them afresh.
@@ -65,11 +105,10 @@ dict for {name net} $touched {
 }
 puts "ECO: [dict size $touched] nets rerouted"
 
-global_route -end_incremental
-detailed_route -bottom_routing_layer M2 -top_routing_layer M7 \
-  -output_drc $reports/eco_drc.rpt -droute_end_iter 64 -verbose 1
-filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
 global_connect
+global_route -end_incremental
+set_routing_layers -signal M2-M7 -clock M4-M7
+detailed_route -output_drc $reports/eco_drc.rpt -droute_end_iter 64 -verbose 1
 check_placement -verbose
 
 extract $reports/after.spef
