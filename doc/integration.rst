@@ -76,3 +76,36 @@ Signal pins
 
 Budgets count from the mean clock arrival at the block's registers. Inputs
 are timed with a BUFx4_ASAP7_75t_L driver and outputs with a 5 fF load.
+
+Views
+-----
+
+``make views`` writes the hand-off views into ``build/flow/views``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Contents
+   * - ``peq_solver.gds``
+     - the layout, streamed with the platform's layer map; the SRAMs are
+       references to the kit's fakeram cells, which have no drawn layout
+   * - ``peq_solver.lef``
+     - abstract with one obstruction per used layer over the whole outline,
+       signal pins on M5 (north and south) and M6 (west and east), VDD and
+       VSS straps on M9
+   * - ``peq_solver_ss.lib``, ``peq_solver_ff.lib``
+     - timing models of the functional mode at SS and FF, each written with
+       that corner alone, from the extracted parasitics and without an input
+       driver, so the chip's own drivers count once
+   * - ``peq_solver.v``
+     - netlist without taps, fill and decap cells
+   * - ``peq_solver.spef``
+     - parasitics of the final layout
+   * - ``peq_solver.sdc``
+     - the functional mode as signed off, with each port budget's reference
+       register named
+
+The Liberty models give the standard-cell area, not the outline, and have
+no shift mode. The SDC names internal register clock pins, so it serves
+flat timing with the netlist, not the Liberty models.

@@ -83,7 +83,7 @@ foreach sram $srams {
   set parent [[[[$best getFirstOutput] getInst] findITerm A] getNet]
   set name [string map {. _} [$inst getName]]_clk
   set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx6f_ASAP7_75t_L] $name]
-  set branch [odb::dbNet_create $block $name]
+  set branch [odb::dbNet_create $block ${name}_net]
   $branch setSigType CLOCK
   [$buffer findITerm A] connect $parent
   [$buffer findITerm Y] connect $branch
@@ -141,7 +141,7 @@ proc insert_root_buffer {port master_name} {
   set net [$bterm getNet]
   set index [incr ::balance_buffers]
   set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master_name] ${port}_balance_$index]
-  set branch [odb::dbNet_create $block ${port}_balance_$index]
+  set branch [odb::dbNet_create $block ${port}_balance_net_$index]
   $branch setSigType CLOCK
   foreach iterm [$net getITerms] {
     $iterm disconnect

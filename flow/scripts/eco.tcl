@@ -40,6 +40,16 @@ foreach inst [$block getInsts] {
 }
 puts "ECO: [llength $shared_ties] tie cells with more than one load"
 
+# Nets named like an instance
+# A Verilog module cannot hold a net and an instance of one name, so such a net takes a
+# suffix before the netlist is written.
+foreach net [$block getNets] {
+  if {[$block findInst [$net getName]] ne "NULL"} {
+    puts "ECO: net [$net getName] renamed"
+    $net rename [$net getName]_net
+  }
+}
+
 if {$setup_slack >= 0 && $hold_slack >= 0 && [llength $shared_ties] == 0} {
   puts "ECO: setup and hold met, nothing to change"
   write_db $::env(STAGE_OUT)
@@ -63,7 +73,7 @@ foreach tie $shared_ties {
   foreach load $loads {
     set name [$inst getName]_split_[incr split]
     set copy [odb::dbInst_create $block [$inst getMaster] $name]
-    set net [odb::dbNet_create $block $name]
+    set net [odb::dbNet_create $block ${name}_net]
     $load disconnect
     $load connect $net
     [$copy findITerm [[$output getMTerm] getName]] connect $net
