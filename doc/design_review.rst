@@ -41,20 +41,21 @@ model check or the flow check that shows the case.
      - serious
      - The load clears each word it reads, and both banks are swept after a
        core reset.
-     - ``cases`` (partial), four-state simulation (not yet written)
+     - ``cases`` (partial), four-state netlist simulation (``tests/fourstate``,
+       idle after reset only)
    * - R5
      - The chip's divider skews ``cfg_clk``, a one-cycle pulse can be lost,
        and in shift the divider halves ``cfg_clk``.
      - serious
      - Toggles across the clocks, 25 ps of skew in the uncertainty, the
        divider bypassed in shift (integration notes).
-     - sign-off timing (not yet run), ``resets``
+     - sign-off timing (first whole run, ``runs/signoff_first.rst``), ``resets``
    * - R6
      - Queue pointers behind a clock gate stay X after reset, because the
        gate never opens.
      - serious
      - A group with reset values opens its gate during reset.
-     - four-state simulation (not yet written), control unit test
+     - four-state netlist simulation (``tests/fourstate``), control unit test
    * - R7
      - A lost probe holds every later request for ever.
      - serious

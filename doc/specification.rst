@@ -294,6 +294,47 @@ Configuration slots
    slots are needed because the next load overlaps the current regularized
    inverse. A register write during a solve takes effect at the next solve.
 
+Floorplan
+---------
+
+The core is sized from synthesis at 56% utilization. Synthesis of commit
+f2b54e0 gives 7,689 um^2 of standard cells and the seven SRAMs take
+12,743 um^2, so the core needs 36,486 um^2. Its height is fixed by the
+buffer columns: two 84.0 um ``fakeram_256x128`` stacked from the south edge
+(168.24 um on the row grid) plus a 14 um strip for the register block above
+them, 182.25 um in all. The width follows from the area, 200.23 um, so the
+aspect ratio is 1.099. The die adds 1.08 um on every side (four rows), which
+keeps the outer followpins and their vias whole, so the outline is
+202.39 x 184.41 um.
+
+From west to east the core holds ``psum0`` (mirrored, pins east), a 22 um
+channel for the accumulator, ``psum1`` (pins west), the left buffer column
+(``wbuf2`` under ``wbuf0``, mirrored, pins east), the butterfly channel,
+the right buffer column (``wbuf3`` under ``wbuf1``, pins west) and a 34 um
+band for the regularized inverse and the compounder along the east edge.
+The butterfly channel takes the remaining width (70.06 um), since it is the
+part that grows with ``BUTTERFLIES``. ``twid`` stands at the north edge in
+the middle of the butterfly channel. Every SRAM faces its pins to the logic
+that uses it, and the 50 ps hold of their inputs is met with buffers placed
+in front of the pins. A gap under 14 um between a macro and an edge or
+another macro is blocked to placement, because its rows would get no tap
+cells.
+
+Pins follow the data flow: ``probe_*`` on the west edge (M6), the
+coefficient streams on the east edge (M6), ``csr_*`` on the north edge (M5)
+and clocks, resets and scan on the south edge (M5). Signals route on M2 to
+M7. The grid has M1 and M2 followpins, M5 and M6 straps at a 5.4 um pitch
+(M5 also over the SRAMs, onto their M4 supply bars), M8 straps at 27 um and
+M9 straps at 25 um, with the block's supply pins on M9. M7 carries only the
+vias of the stack.
+
+Clock trees are built for ``core_clk`` and ``cfg_clk`` after placement.
+The SRAMs are clocked from the register tree, each through a buffer of its
+own beside its clock pin, so that they see the registers' arrival rather
+than a macro tree of their own. The ``cfg_clk`` tree has about 30 sinks and
+comes out some 140 ps shorter than ``core_clk``'s, so buffers at its root
+bring its mean arrival at the registers to within 10 ps of ``core_clk``'s.
+
 Clocks and resets
 -----------------
 

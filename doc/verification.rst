@@ -211,8 +211,11 @@ can show it.
 
 From a random start (``+verilator+rand+reset+2``) every run stops at time zero
 on an immediate assertion in ``probe_accumulator``, before reset can act. The
-bench does not cover scan, the four-state check after reset, or a
-``BUTTERFLIES`` value other than 2. Some behaviour is not visible at the ports,
+bench does not cover scan or a ``BUTTERFLIES`` value other than 2. Scan
+shift and the four-state state after reset have checks of their own, on the
+layout's netlist (``tests/scanshift``) and the synthesized netlist
+(``tests/fourstate``). The four-state check runs the ports idle after each
+reset and has no traffic in it. Some behaviour is not visible at the ports,
 so the bench leaves it unchecked: which bank a request uses, and whether the
 tail of an aborted probe or the beats dropped by a resync count in
 ``DROPPED``. Writes to read-only registers are not tested.

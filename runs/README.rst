@@ -4,9 +4,8 @@ Runs
 Each row is one run of the flow or of synthesis alone. Placed timing is at
 SS in mode ``func`` with ideal clocks, 5% OCV and the specification's
 uncertainty, from ``flow/scripts/report.tcl``. Hold before the clock tree
-is not meaningful and is listed only as read. No run has reached global
-routing yet, so overflow and DRC counts are open. P4 and P5 are runs of
-``.ci/run`` on clean clones.
+is not meaningful and is listed only as read. P4 and P5 are runs of
+``.ci/run`` on clean clones. Runs past placement are in the next table.
 
 .. list-table::
    :header-rows: 1
@@ -99,6 +98,28 @@ routing yet, so overflow and DRC counts are open. P4 and P5 are runs of
      - not run
      - 8,882
      - ``p4_p5_scan_enable.rst``
+   * - P6
+     - 4caf6f0
+     - placement, repair, legalization, stitching
+     - not read
+     - -140.3
+     - -25,023.4
+     - -32.5
+     - not run
+     - not run
+     - not read
+     - ``p6_p7_divisor.rst``
+   * - P7
+     - f2b54e0
+     - placement, repair, legalization, stitching
+     - 59,667
+     - +10.4
+     - 0.0
+     - -35.8
+     - not run
+     - not run
+     - 8,880
+     - ``p6_p7_divisor.rst``
 
 Sign-off runs on the RTL
 ------------------------

@@ -13,6 +13,9 @@ filler_placement {DECAPx10_ASAP7_75t_* DECAPx6_ASAP7_75t_* DECAPx4_ASAP7_75t_* D
   DECAPx1_ASAP7_75t_* FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}
 check_placement -verbose
 
+# Supply pins of the fill and of every cell that the repairs added
+global_connect
+
 # Routing
 set_routing_layers -signal M2-M7 -clock M4-M7
 detailed_route -output_drc $reports/route_drc.rpt -droute_end_iter 64 -verbose 1

@@ -8,69 +8,83 @@ with six radix-4 reciprocal units, and multiplies it into the modem's current
 coefficient set. It is a flat ASAP7 hard macro for 1.06 GHz (943 ps) at SS,
 with seven SRAM macros and two butterflies.
 
-![Placed layout, run P5](runs/images/p5_placed.png)
+![Placed layout, run P7](runs/images/p7_placed.png)
 
-The design is **not signed off**. It has been synthesized and placed at
-943 ps, and the figures below are from commit 50d7409 unless a row names
-another. Clock trees, routing, GDS and a whole sign-off run have not been done.
+The design is **not signed off**. RTL is frozen at commit f2b54e0 with the
+outline 202.39 x 184.41 um (core 200.23 x 182.25 um). Figures below come from
+the commit and run named in each row.
 
 ## Targets and results
 
-Figures come from the run named in the last column. Runs are listed in
-`runs/README.rst`.
+Runs are listed in `runs/README.rst`, each with a record.
 
 | Target | Specification | Measured | Run (commit) |
 |---|---|---|---|
-| Sustained solve interval, 2 butterflies | at most 17,000 cycles | 16,450 cycles | signoff run `function2`, workload run (2a155be) |
-| Reciprocal latency | at most 17 cycles | 15 cycles | `tests/unit/reciprocal_unit/run.sh` (9479bb2) |
-| Setup at SS, func, placed | 0 ps (placement exit: -47 ps) | -64.3 ps WNS, -388.9 ps TNS (P3 of 9479bb2: -18.3 ps) | P5 (50d7409) |
-| Utilization at floorplan | 56% | 56.0% | P5 (50d7409) |
-| Aspect ratio | at most 1.2 | 1.094 (core 199.42 x 182.25 um) | P5 (50d7409) |
-| Scan chains | 12, within 10% | 12 of 553 to 554 flops | P5 (50d7409) |
-| SLVT share | at most 32% of cells | 13.7% after synthesis | P3 (9479bb2) |
-| Cells | about 51,000 placed, ceiling 102,000 | 58,834 after synthesis | P5 (50d7409) |
-| Hold at SS and FF | 0 ps | not run (no clock tree) | |
-| Port budgets, IR drop, DRC, LVS | see the limits | not run | |
+| Sustained solve interval, 2 butterflies | at most 17,000 cycles | 16,450 cycles | sign-off run `first` (d331b83) |
+| Reciprocal latency | at most 17 cycles | 15 cycles | `tests/unit/reciprocal_unit/run.sh` (f2b54e0) |
+| Coverage, lines and branches | 90% | 98.9% and 98.9% | sign-off run `first` (d331b83) |
+| Mutants caught | 85% of all, 70% of control | 96.7% and 100% | sign-off run `first` (d331b83) |
+| Setup at SS, func, placed | exit from placement: -47 ps | +10.4 ps, TNS 0 | P7 (f2b54e0) |
+| Setup and hold after global routing | 0 ps | setup 0.0 ps, hold +5.0 ps (global-route parasitics) | B1 (f2b54e0) |
+| Utilization at floorplan | 56% | 56.0% (59.6% placed with the tree and repairs) | P7, sign-off run `first` |
+| Aspect ratio | at most 1.2 | 1.099 (core 200.23 x 182.25 um) | P7 (f2b54e0) |
+| Scan chains | 12, within 10% | 12 of 553 to 554 flops | P7 (f2b54e0) |
+| SLVT share | at most 32% of cells | 8.88% of placed cells | B1 (f2b54e0) |
+| Cells | about 51,000, ceiling 102,000 | 59,660 after synthesis, 64,780 placed | sign-off run `first` |
+| Routed timing, IR drop, DRC, LVS | see the limits | not measured: detailed routing stops (DRT-0255) | B1 (f2b54e0) |
 
 ## What is closed and what is open
 
-Closed: the specification (`doc/specification.rst`), the interface
-specification (`doc/interface.rst`), the design review table
-(`doc/design_review.rst`), the bit-exact reference model with its vectors, the
-full RTL, the unit testbenches, the top-level bench (eight runs, with
-coverage at 90% in signoff run `function1` of commit 1a8d569 and the
-mutants check passing in `function2` of 2a155be), the constraints for both
-modes, and the flow through global placement with a floorplan check and
-`signoff run --early` passing on the placed database (P5).
+Closed: the specification with the floorplan and clocking
+(`doc/specification.rst`), the interface specification, the design review
+table, the bit-exact model and its vectors, the RTL, the unit testbenches
+and the top-level bench (coverage and mutants in CI), the constraints for
+both modes, and the flow from synthesis through global routing. Placed
+timing at SS meets the clock in P7. `signoff --early` passes on the placed
+database in CI.
+
+**RTL freeze.** The RTL is frozen at commit f2b54e0, with the die at
+202.39 x 184.41 um and the core at 200.23 x 182.25 um. A later RTL change
+needs a reason from a report, a review or a failing test.
 
 Open, and listed in `signoff/pending` where sign-off sees them:
 
-- Placed setup at SS is 64.3 ps short in P5 (the current flow), over the
-  47 ps allowed for leaving placement. The worst path is the divisor add in
-  the regularized inverse (a 4:2 compression and a 33-bit add in one
-  cycle). P3 had placed the same RTL logic at -18.3 ps before the repair
-  and stitching changes moved the placement.
-- One drawn mutant survives (signoff run `function2`, commit 2a155be):
-  `window_length[11]` stuck at 0 in the noise count, which no input can show
-  because the noise sum is zero whenever that bit matters
-  (`doc/verification.rst`). The mutants check passes.
+- Detailed routing stops in its first iteration with DRT-0255 on two nets
+  into `twid`'s west pins (`runs/b1_p7_back_end.rst`). The committed
+  `route`, `eco`, `final` and `gds` stages have therefore not completed,
+  and `make signoff` from a clean checkout has run only up to the clock
+  tree (it was stopped there for time).
+- Sign-off's `rtl` check finds 468 of 6,679 registers whose next state
+  differs from the RTL, in the butterflies and the compounder, though the
+  whole bench passes on the same netlist (`gatesim`). Not yet explained.
+- DRC M6.W.2: the M6 pads of the M5 to M8 via stacks are 1.57 um tall,
+  over the 640 nm limit (120 markers in the windows checked).
+- Clock-pin slew over 60 ps on a gated transform-engine leaf and on
+  `scan_lockup_0`, whose `cfg_clk` net spans the die from south to north
+  (`scripts/check_clock_tree.py`, slow corner).
+- One drawn mutant survives (`window_length[11]` in the noise count), which
+  no input can show (`doc/verification.rst`).
 - From a random start the accumulator's port-ownership assertions can fire
-  before reset has acted. Sign-off's RTL runs start from zeros and ones, and
-  netlists carry no assertions.
-- The four-state reset check (`tests/fourstate/run.sh`) fails because Icarus
-  13 cannot compile the RTL (declaration after use, genvar indices into
-  packed arrays). Its clock-gate model also lets an unknown enable through as
-  a clock edge, so a gate missing its reset term may still pass once it
-  compiles.
-- Everything after placement: clock trees, routing, GDS, hand-off views and
-  the whole `signoff run`.
+  before reset has acted.
 
-The scan shift simulation (`make scanshift`, `tests/scanshift/run.sh`)
-passes on P3's placed database: 12 chains of 553 or 554 flops shift a
-random pattern with the expected delay and inversion, and no SRAM is
-enabled or written during the shift. It fails, as it should, on databases
-with a scan enable tied low, a chain link moved, or an SRAM enable driven by
-`scan_en`.
+Flat timing across a hierarchy does not apply: the block is one flat level
+with no hardened blocks inside.
+
+## Own checks
+
+Sign-off does not trace scan chains or judge the items below, so the project
+checks them itself with `scripts/own_checks.sh` (run by `make signoff`).
+Each was seen to fail on a bad input.
+
+| Check | Script | Result | Database |
+|---|---|---|---|
+| Utilization, aspect ratio, keep-outs, pin sides, macro orientation, layers | `scripts/check_floorplan.py` | pass | P7 placed |
+| SLVT share of cells | `scripts/check_slvt.py` | 8.88% of 64,780 cells, pass | B1 global-routed |
+| Clock insertion and skew at the registers, clock-pin slew | `scripts/check_clock_tree.py` | fail: core_clk 318.1 to 414.5 ps (mean 358.5 ps, one register 55.9 ps late against 47.2 ps), slew 81.2 and 146.8 ps against 60 ps | B1 global-routed, slow corner |
+| Chain balance and lockups | `scripts/check_chains.py` | 12 chains of 553 to 554 flops, pass | B1 global-routed |
+| Scan shift through every chain, SRAMs unwritten | `tests/scanshift/run.sh` | pass | B1 global-routed |
+| No control output unknown after reset | `tests/fourstate/run.sh` | pass | P7 synthesis (f2b54e0) |
+| Reciprocal latency | `tests/unit/reciprocal_unit/run.sh` | 15 cycles, pass | f2b54e0 |
 
 ## Building and testing
 
@@ -79,15 +93,18 @@ The test command, which `.ci/run` calls:
     make ci
 
 It runs the model's self-tests, the unit testbenches, `signoff run --only
-lock,design,bench,mutants`, the flow through global placement with the
-floorplan check, and `signoff run --early` on the placed database. Other
-targets: `make cases` (regenerate the bench vectors from the model), `make
-place` (synthesis to placement in `build/flow`), `make bench`.
+lock,design,bench,coverage,mutants`, the flow through global placement with
+the floorplan check, and `signoff run --early` on the placed database.
+`make signoff` builds everything from the RTL to GDS and the hand-off views
+(`make views`, listed in `doc/integration.rst`), runs the whole `signoff
+run` and the own checks, and prints both verdicts. Other targets: `make
+cases`, `make place`, `make layout`, `make bench`, `make fourstate`, `make
+scanshift`.
 
 Tools needed: the `signoff` command (the project's sign-off), OpenROAD-flow-
-scripts with OpenROAD and Yosys (read_slang built in), Verilator, Icarus
-Verilog, Python 3 with pytest, and the ASAP7 platform of ORFS. `build/` is
-created by the flow and never committed.
+scripts with OpenROAD, Yosys (read_slang built in) and KLayout, Verilator,
+Icarus Verilog, Python 3 with pytest, and the ASAP7 platform of ORFS.
+`build/` is created by the flow and never committed.
 
 ## Repository
 
@@ -98,8 +115,9 @@ created by the flow and never committed.
 | `model/` | bit-exact Python model, vector generator, schedule check |
 | `tests/cases/` | bench vectors written by `model/gen_cases.py` |
 | `tests/unit/` | unit testbenches |
+| `tests/scanshift/`, `tests/fourstate/` | scan shift and four-state reset simulations of the netlists |
 | `flow/` | ORFS synthesis settings, constraints by mode, Tcl stages |
-| `scripts/` | floorplan and scan target check |
+| `scripts/` | the project's own checks on the layout, feed-point generator |
 | `signoff/` | sign-off configuration, locked limits, pending list |
 | `doc/` | specification, interface, integration notes, design review |
 | `runs/` | run table and records |
