@@ -121,7 +121,41 @@ is not meaningful and is listed only as read. P4 and P5 are runs of
      - 8,880
      - ``p6_p7_divisor.rst``
 
-Sign-off runs on the RTL
+Runs past placement
+-------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Start
+     - Stage reached
+     - Setup (ps)
+     - Hold (ps)
+     - Overflow
+     - DRC
+     - Cells placed
+     - Record
+   * - B1
+     - P7
+     - clock tree and global routing, then detailed routing stopped (DRT-0255)
+     - 0.0 (global route)
+     - +5.0 (global route)
+     - 0
+     - not run
+     - 64,780
+     - ``b1_p7_back_end.rst``
+   * - B1b
+     - B1's clock tree
+     - global routing with a strip beside ``twid`` reduced, detailed routing stopped again
+     - +0.1 (global route)
+     - +5.0 (global route)
+     - 0
+     - not run
+     - not read
+     - ``b1_p7_back_end.rst``
+
+Sign-off runs
 ------------------------
 
 .. list-table::
@@ -151,3 +185,7 @@ Sign-off runs on the RTL
      - f178a4f, on P2's placed database
      - lock, placement (taps), exceptions, constrained, sdc
      - all passed, 28,347 timed endpoints
+   * - ``first``
+     - d331b83, on B1's global-routed database
+     - every check
+     - failed: 12 passed, misses in ``signoff/pending`` (``signoff_first.rst``)
