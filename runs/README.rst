@@ -154,6 +154,15 @@ Runs past placement
      - not run
      - not read
      - ``b1_p7_back_end.rst``
+   * - R1
+     - B1b's global route, two nets taken out by hand
+     - detailed routing stopped in the same two boxes
+     -
+     -
+     -
+     - not run
+     - not read
+     - ``b1_p7_back_end.rst``
 
 Sign-off runs
 ------------------------
@@ -189,3 +198,7 @@ Sign-off runs
      - d331b83, on B1's global-routed database
      - every check
      - failed: 12 passed, misses in ``signoff/pending`` (``signoff_first.rst``)
+   * - ``second``
+     - b66ec8d with the pending list, on B1's database after ``global_connect``
+     - every check, ``--record``
+     - open: 14 passed, the rest listed in ``signoff/pending`` (``signoff_first.rst``)

@@ -69,10 +69,25 @@ resources eight times those above, which does not look right, and it added
 377 hold buffers. That setting was taken back out of
 ``flow/scripts/global_route.tcl``.
 
+Run R1 repeated B1b's detailed routing at 13 threads with the two failing
+nets taken out (their pins disconnected and their guides removed by a scratch
+script). It stopped at the same point, in the same two worker boxes, on the
+neighbouring pins' nets::
+
+    [ERROR DRT-0255] Maze Route cannot find path of net net9270 in worker of routeBox ( 107730 167580 ) ( 111720 171570 ).
+    [ERROR DRT-0255] Maze Route cannot find path of net net9520 in worker of routeBox ( 107730 175560 ) ( 111720 179550 ).
+
+So the two boxes, not the nets, are the problem. Both hold a crossing of an
+M8 strap with the M5 strap pair at x = 109.3 to 109.6 um, whose via stack
+puts 1.57 um tall M6 and M7 pads and a VIA56 array 1.7 um from ``twid``'s
+pin edge. The same pads are the M6.W.2 markers of sign-off run ``first``.
+The other macros' pin edges lie 1.5 to 4 um from a strap pair too and
+routed past the point where these boxes fail, so the distance alone does not
+explain it. The next pass will keep the M5 to M8 stacks out of the macro
+halos (or move ``twid`` half a strap pitch) and route again.
+
 What was not run
 ----------------
 
 The committed ``route``, ``eco``, ``final`` and ``gds`` stages have not
-completed on this design, so no routed figures come from them. Run R1
-(``r1_routed.rst``) routes B1b's database with the two pins left open, by
-hand, to see the rest of sign-off.
+completed on this design, so there are no routed figures.

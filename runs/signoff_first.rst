@@ -63,3 +63,23 @@ The ``rtl`` and ``drc`` misses are the two that a routed database will not
 remove. ``gatesim`` runs the whole bench on the same netlist and passes, so
 the differing registers hold values that no output shows in those runs.
 Which states the check compares them in has not been read yet.
+
+Second run
+----------
+
+Sign-off run ``second`` (``-j 12 --record``) repeated the whole run on the
+same database after ``global_connect`` had tied the fill and repair cells'
+supply pins, with the constant response bits listed and every miss of the
+first run in ``signoff/pending``. Its figures are the first row of
+``runs/signoff.csv``.
+
+::
+
+    SIGNOFF OPEN peq_solver (not signed off): 14 passed; open: rtl, routing,
+    power, ir, drc, lvs, corners, parasitics, slack, clocks, electrical, sdc,
+    constrained, exceptions; not applicable: frozen, antenna, rebuilt, levels,
+    faults, record
+
+``structure`` and ``grid`` now pass. ``rtl`` (468 registers) and ``drc``
+(120 markers of M6.W.2) read as in the first run, and everything that needs
+wiring is open as before. The run took 19 minutes at 12 threads.

@@ -10,7 +10,10 @@ with seven SRAM macros and two butterflies.
 
 ![Placed layout, run P7](runs/images/p7_placed.png)
 
-The design is **not signed off**. RTL is frozen at commit f2b54e0 with the
+The design is **not signed off**. The last whole sign-off run (`second`,
+on the global-routed database of run B1) ends `SIGNOFF OPEN`: 14 checks pass
+and every miss is listed in `signoff/pending`. Detailed routing does not
+complete yet. RTL is frozen at commit f2b54e0 with the
 outline 202.39 x 184.41 um (core 200.23 x 182.25 um). Figures below come from
 the commit and run named in each row.
 
@@ -20,17 +23,17 @@ Runs are listed in `runs/README.rst`, each with a record.
 
 | Target | Specification | Measured | Run (commit) |
 |---|---|---|---|
-| Sustained solve interval, 2 butterflies | at most 17,000 cycles | 16,450 cycles | sign-off run `first` (d331b83) |
+| Sustained solve interval, 2 butterflies | at most 17,000 cycles | 16,450 cycles | sign-off run `second` (b66ec8d) |
 | Reciprocal latency | at most 17 cycles | 15 cycles | `tests/unit/reciprocal_unit/run.sh` (f2b54e0) |
-| Coverage, lines and branches | 90% | 98.9% and 98.9% | sign-off run `first` (d331b83) |
-| Mutants caught | 85% of all, 70% of control | 96.7% and 100% | sign-off run `first` (d331b83) |
+| Coverage, lines and branches | 90% | 98.9% and 98.9% | sign-off run `second` (b66ec8d) |
+| Mutants caught | 85% of all, 70% of control | 96.7% and 100% | sign-off run `second` (b66ec8d) |
 | Setup at SS, func, placed | exit from placement: -47 ps | +10.4 ps, TNS 0 | P7 (f2b54e0) |
 | Setup and hold after global routing | 0 ps | setup 0.0 ps, hold +5.0 ps (global-route parasitics) | B1 (f2b54e0) |
-| Utilization at floorplan | 56% | 56.0% (59.6% placed with the tree and repairs) | P7, sign-off run `first` |
+| Utilization at floorplan | 56% | 56.0% (59.6% placed with the tree and repairs) | P7, sign-off run `second` |
 | Aspect ratio | at most 1.2 | 1.099 (core 200.23 x 182.25 um) | P7 (f2b54e0) |
 | Scan chains | 12, within 10% | 12 of 553 to 554 flops | P7 (f2b54e0) |
 | SLVT share | at most 32% of cells | 8.88% of placed cells | B1 (f2b54e0) |
-| Cells | about 51,000, ceiling 102,000 | 59,660 after synthesis, 64,780 placed | sign-off run `first` |
+| Cells | about 51,000, ceiling 102,000 | 59,660 after synthesis, 64,780 placed | sign-off run `second` (b66ec8d) |
 | Routed timing, IR drop, DRC, LVS | see the limits | not measured: detailed routing stops (DRT-0255) | B1 (f2b54e0) |
 
 ## What is closed and what is open
@@ -49,8 +52,10 @@ needs a reason from a report, a review or a failing test.
 
 Open, and listed in `signoff/pending` where sign-off sees them:
 
-- Detailed routing stops in its first iteration with DRT-0255 on two nets
-  into `twid`'s west pins (`runs/b1_p7_back_end.rst`). The committed
+- Detailed routing stops in its first iteration with DRT-0255 in two
+  worker boxes at `twid`'s west pins, where M8 straps cross the M5 strap
+  pair 1.7 um from the pin edge (`runs/b1_p7_back_end.rst`, runs B1, B1b
+  and R1). The committed
   `route`, `eco`, `final` and `gds` stages have therefore not completed,
   and `make signoff` from a clean checkout has run only up to the clock
   tree (it was stopped there for time).
@@ -59,9 +64,11 @@ Open, and listed in `signoff/pending` where sign-off sees them:
   whole bench passes on the same netlist (`gatesim`). Not yet explained.
 - DRC M6.W.2: the M6 pads of the M5 to M8 via stacks are 1.57 um tall,
   over the 640 nm limit (120 markers in the windows checked).
-- Clock-pin slew over 60 ps on a gated transform-engine leaf and on
-  `scan_lockup_0`, whose `cfg_clk` net spans the die from south to north
-  (`scripts/check_clock_tree.py`, slow corner).
+- Clock tree (`scripts/check_clock_tree.py`, slow corner, run B1): one
+  `core_clk` register lies 55.9 ps from the mean arrival against 47.2 ps,
+  and clock-pin slews reach 81.2 ps on a gated transform-engine leaf and
+  146.8 ps on the `cfg_clk` net that joins the reset synchronizer at the
+  south edge to the register block at the north, against 60 ps.
 - One drawn mutant survives (`window_length[11]` in the noise count), which
   no input can show (`doc/verification.rst`).
 - From a random start the accumulator's port-ownership assertions can fire
