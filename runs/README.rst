@@ -163,6 +163,15 @@ Runs past placement
      - not run
      - not read
      - ``b1_p7_back_end.rst``
+   * - R2
+     - B1b's global route, M6 and M7 stack shapes beside ``twid`` removed by hand
+     - detailed routing stopped in the same two boxes
+     -
+     -
+     -
+     - not run
+     - not read
+     - ``b1_p7_back_end.rst``
 
 Sign-off runs
 ------------------------

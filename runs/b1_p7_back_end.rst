@@ -83,8 +83,16 @@ puts 1.57 um tall M6 and M7 pads and a VIA56 array 1.7 um from ``twid``'s
 pin edge. The same pads are the M6.W.2 markers of sign-off run ``first``.
 The other macros' pin edges lie 1.5 to 4 um from a strap pair too and
 routed past the point where these boxes fail, so the distance alone does not
-explain it. The next pass will keep the M5 to M8 stacks out of the macro
-halos (or move ``twid`` half a strap pitch) and route again.
+explain it.
+
+Run R2 removed, by a scratch script, the 44 supply shapes of those stacks
+that lie on M6 and M7 or are block vias above M5, within 5 um west of
+``twid``, and routed B1b's database again at 9 threads. It stopped on the
+first two nets in the same two boxes, so the M6 and M7 pads are not the
+cause on their own. The stacks' technology vias and the M5 straps stayed in
+place. What else the two boxes share has not been found. The next pass will
+read the router's view of one box (``detailed_route_debug`` on it) before
+changing the floorplan or the grid.
 
 What was not run
 ----------------

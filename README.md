@@ -54,8 +54,8 @@ Open, and listed in `signoff/pending` where sign-off sees them:
 
 - Detailed routing stops in its first iteration with DRT-0255 in two
   worker boxes at `twid`'s west pins, where M8 straps cross the M5 strap
-  pair 1.7 um from the pin edge (`runs/b1_p7_back_end.rst`, runs B1, B1b
-  and R1). The committed
+  pair 1.7 um from the pin edge (`runs/b1_p7_back_end.rst`, runs B1, B1b,
+  R1 and R2). The cause has not been found. The committed
   `route`, `eco`, `final` and `gds` stages have therefore not completed,
   and `make signoff` from a clean checkout has run only up to the clock
   tree (it was stopped there for time).
