@@ -305,7 +305,10 @@ buffer columns: two 84.0 um ``fakeram_256x128`` stacked from the south edge
 them, 182.25 um in all. The width follows from the area, 200.23 um, so the
 aspect ratio is 1.099. The die adds 1.08 um on every side (four rows), which
 keeps the outer followpins and their vias whole, so the outline is
-202.39 x 184.41 um.
+202.39 x 184.41 um. This outline is fixed from the RTL freeze on, and the
+floorplan stage stops if synthesis would size the core more than 1% away
+from it. Synthesis without state-machine extraction sizes it at
+199.80 um wide (7,646 um^2 of cells), so the frozen core holds 55.9%.
 
 From west to east the core holds ``psum0`` (mirrored, pins east), a 22 um
 channel for the accumulator, ``psum1`` (pins west), the left buffer column
@@ -316,17 +319,20 @@ The butterfly channel takes the remaining width (70.06 um), since it is the
 part that grows with ``BUTTERFLIES``. ``twid`` stands at the north edge in
 the middle of the butterfly channel. Every SRAM faces its pins to the logic
 that uses it, and the 50 ps hold of their inputs is met with buffers placed
-in front of the pins. A gap under 14 um between a macro and an edge or
-another macro is blocked to placement, because its rows would get no tap
-cells.
+in front of the pins. Each SRAM then moves by 6 to 24 nm, off the row
+grid, so that the centres of its pins lie on M4 tracks, south where that
+keeps it in the core and north otherwise. A gap under 14 um between a
+macro and an edge or another macro is blocked to placement, because its
+rows would get no tap cells.
 
 Pins follow the data flow: ``probe_*`` on the west edge (M6), the
 coefficient streams on the east edge (M6), ``csr_*`` on the north edge (M5)
 and clocks, resets and scan on the south edge (M5). Signals route on M2 to
 M7. The grid has M1 and M2 followpins, M5 and M6 straps at a 5.4 um pitch
-(M5 also over the SRAMs, onto their M4 supply bars), M8 straps at 27 um and
-M9 straps at 25 um, with the block's supply pins on M9. M7 carries only the
-vias of the stack.
+(M5 also over the SRAMs, onto their M4 supply bars), M7 straps at 13.5 um
+for each rail, M8 straps at 27 um and M9 straps at 25 um, with the block's
+supply pins on M9. Each layer connects only to the next one, so no via
+stack needs wide pads on the layers it passes.
 
 Clock trees are built for ``core_clk`` and ``cfg_clk`` after placement.
 The SRAMs are clocked from the register tree, each through a buffer of its

@@ -30,7 +30,11 @@ export ABC_CLOCK_PERIOD_IN_PS = 943
 
 # The stock adder map (FAx1, HAxp5) is slow at this clock, so ABC maps the adders.
 export ADDER_MAP_FILE =
-export SYNTH_ARGS = -noabc
+export SYNTH_ARGS = -noabc -nofsm
+
+# -nofsm: Yosys re-encoded transform_engine.load_shift (values 0 to 2) as three bits that
+# reused the RTL's bit names with other meanings, and the comparison of the netlist with
+# the RTL then found 361 registers' next states different downstream of it.
 
 # Flat synthesis. Keeping the hierarchy met timing at placement only with SLVT above
 # the specification's share of cells, and it took more area.

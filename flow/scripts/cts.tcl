@@ -63,7 +63,7 @@ foreach net [$block getNets] {
 
 # Each SRAM gets a buffer of its own beside its clock pin, fed from the net above the
 # nearest leaf buffer, so that it is clocked at the leaf level without loading a leaf net
-# with a long branch.
+# with a long branch. A BUFx6f left 87 ps of slew at wbuf2's clock pin (slow corner).
 foreach sram $srams {
   lassign $sram inst clk_pin root
   lassign [pin_centre $clk_pin] x y
@@ -82,7 +82,7 @@ foreach sram $srams {
   }
   set parent [[[[$best getFirstOutput] getInst] findITerm A] getNet]
   set name [string map {. _} [$inst getName]]_clk
-  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx6f_ASAP7_75t_L] $name]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L] $name]
   set branch [odb::dbNet_create $block ${name}_net]
   $branch setSigType CLOCK
   [$buffer findITerm A] connect $parent
@@ -116,6 +116,11 @@ foreach inst [$block getInsts] {
   set clk_pin [$inst findITerm CLK]
   $clk_pin disconnect
   $clk_pin connect [[$flop findITerm CLK] getNet]
+  # The latch stands beside that flop, on its leaf, and drives the long shift wire to the
+  # next chain element instead. Left where stitching put it, one latch on cfg_clk
+  # stretched a csr leaf to the south edge (144 ps of clock-pin slew at the slow corner).
+  lassign [$flop getLocation] fx fy
+  $inst setLocation $fx $fy
 }
 
 # Long branches left by the moves above

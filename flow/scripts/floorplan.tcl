@@ -80,6 +80,19 @@ if {$core_width / $core_height > 1.2} {
   set core_height [snap_up [expr {sqrt($core_area / 1.2)}] $row_height]
   set core_width [snap_up [expr {$core_area / $core_height}] $site_width]
 }
+# Outline of the RTL freeze (commit f2b54e0): 3,708 sites by 675 rows. The sizing above
+# must land within 1% of it, or the freeze's outline has to be revisited.
+set frozen_width [expr {3708 * $site_width}]
+set frozen_height [expr {675 * $row_height}]
+if {abs($core_width - $frozen_width) > 0.01 * $frozen_width
+    || abs($core_height - $frozen_height) > 0.01 * $frozen_height} {
+  error [format "core %.2f x %.2f um from synthesis is over 1%% from the frozen %.2f x %.2f um" \
+    $core_width $core_height $frozen_width $frozen_height]
+}
+puts [format "Floorplan: sized at %.2f x %.2f um, frozen at %.2f x %.2f um" \
+  $core_width $core_height $frozen_width $frozen_height]
+set core_width $frozen_width
+set core_height $frozen_height
 puts [format "Floorplan: cells %.0f um2, macros %.0f um2, core %.2f x %.2f um, utilization %.1f%%, aspect %.3f" \
   $cell_area $macro_area $core_width $core_height \
   [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}] \
@@ -120,6 +133,48 @@ foreach {role x y orientation} $placements {
   set location [list [expr {$margin + $x}] [expr {$margin + $y}]]
   place_macro -macro_name [$instance($role) getName] -location $location -orientation $orientation -exact
   $instance($role) setPlacementStatus FIRM
+}
+
+# Pins on tracks
+# The macros' pins are 24 nm squares on M4 at a pitch of 0.528 um, eleven M4 tracks. On the
+# row grid they lie between tracks (DRT-0418) or 6 nm off one (DRT-0419), and detailed
+# routing found no path into twid's (DRT-0255). Each macro moves to the nearer track
+# position, south on a tie, but north where south would leave the core. The upper buffer
+# macros thus keep the csr strip above them at 14 um.
+set m4 [[ord::get_db_tech] findLayer M4]
+lassign [[$block findTrackGrid $m4] getGridPatternY 0] track_origin track_count track_step
+foreach {role x y orientation} $placements {
+  set inst $instance($role)
+  set centres {}
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getSigType] ne "SIGNAL"} continue
+    set box [$iterm getBBox]
+    lappend centres [expr {(([$box yMin] + [$box yMax]) / 2 - $track_origin) % $track_step}]
+  }
+  set residues [lsort -unique -integer $centres]
+  if {[llength $residues] != 1} {
+    error "[$inst getName]: pins lie at [llength $residues] offsets from the M4 tracks"
+  }
+  set residue [lindex $residues 0]
+  set south [expr {-$residue}]
+  set north [expr {($track_step - $residue) % $track_step}]
+  set box [$inst getBBox]
+  set core [$block getCoreArea]
+  if {$residue == 0} {
+    set shift 0
+  } elseif {-$south <= $north && [$box yMin] + $south >= [$core yMin]} {
+    set shift $south
+  } else {
+    set shift $north
+  }
+  if {[$box yMin] + $shift < [$core yMin] || [$box yMax] + $shift > [$core yMax]} {
+    error "[$inst getName] cannot reach an M4 track inside the core"
+  }
+  lassign [$inst getLocation] lx ly
+  $inst setPlacementStatus PLACED
+  $inst setLocation $lx [expr {$ly + $shift}]
+  $inst setPlacementStatus FIRM
+  puts [format "Floorplan: %s moved %d nm onto the M4 tracks" $role $shift]
 }
 
 # Keep-outs

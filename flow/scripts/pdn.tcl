@@ -16,20 +16,24 @@ global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
 # Core grid
-# M8 straps of both nets lie midway between M6 strap pairs (27 um is five M6 pitches and
-# 10.8 um two), so the M5 to M8 via stacks land their M6 pads clear of the M6 straps.
-# With the pads 0.2 um from an M6 strap, pdngen dropped every VDD stack. M7 carries only these vias.
+# Rails on M1 and M2, strap pairs on M5 (vertical) and M6 (horizontal) every 5.4 um, M7
+# straps every 6.75 um alternating VDD and VSS, and the top straps on M8 and M9. Each layer
+# joins only the next, so no via stack needs an intermediate pad: a stack from M5 to M8
+# left 1.6 um M6 pads, which break M6's 640 nm maximum width. The M6 to M7 and M8 to M9
+# via arrays take cut pitches that keep their cuts 45 nm and more apart.
 define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 6.206 -pitch 13.5 -offset 2.0
 add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 9.2 -pitch 27.0 -offset 3.55
 add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 10.9 -pitch 25.0 -offset 5.0
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
-add_pdn_connect -grid core -layers {M5 M8} -cut_pitch {0.08 0.08}
+add_pdn_connect -grid core -layers {M6 M7} -cut_pitch 0.078
+add_pdn_connect -grid core -layers {M7 M8}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
 # Macro grid
