@@ -126,6 +126,59 @@ foreach inst [$block getInsts] {
 # Long branches left by the moves above
 repair_clock_nets
 
+# Far sinks
+# The trees of cfg_clk and of some clock gates are too small for the leaf clusters to
+# hold: one cfg_clk leaf reached from the north strip to the reset flops at the south
+# edge (144 ps of clock-pin slew at the slow corner). Sinks over 30 um from their leaf
+# buffer get a buffer of their own, fed from the net above that leaf, one for each group
+# of such sinks within 40 um.
+set dbu [$block getDbUnitsPerMicron]
+set reach [expr {30 * $dbu}]
+set group_size [expr {40 * $dbu}]
+set far_buffers 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} continue
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} continue
+  set parent [[[$driver getInst] findITerm A] getNet]
+  if {$parent eq "NULL"} continue
+  lassign [pin_centre $driver] dx dy
+  set far {}
+  foreach iterm [$net getITerms] {
+    if {$iterm eq $driver || ![$iterm isInputSignal]} continue
+    if {[[$iterm getMTerm] getName] ni {CLK clk}} continue
+    lassign [pin_centre $iterm] x y
+    if {abs($x - $dx) + abs($y - $dy) > $reach} { lappend far [list $iterm $x $y] }
+  }
+  while {[llength $far] > 0} {
+    lassign [lindex $far 0] first fx fy
+    set group {}
+    set rest {}
+    foreach sink $far {
+      lassign $sink iterm x y
+      if {abs($x - $fx) + abs($y - $fy) <= $group_size} { lappend group $sink } else { lappend rest $sink }
+    }
+    set far $rest
+    set sx 0
+    set sy 0
+    foreach sink $group { incr sx [lindex $sink 1]; incr sy [lindex $sink 2] }
+    set name clkbuf_far_[incr far_buffers]
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx8_ASAP7_75t_L] $name]
+    set branch [odb::dbNet_create $block ${name}_net]
+    $branch setSigType CLOCK
+    [$buffer findITerm A] connect $parent
+    [$buffer findITerm Y] connect $branch
+    foreach sink $group {
+      set iterm [lindex $sink 0]
+      $iterm disconnect
+      $iterm connect $branch
+    }
+    $buffer setLocation [expr {$sx / [llength $group]}] [expr {$sy / [llength $group]}]
+    $buffer setPlacementStatus PLACED
+    puts [format "Far sinks: %d of %s moved to %s" [llength $group] [$net getName] $name]
+  }
+}
+
 # cfg_clk balance
 # The chip delivers both clocks edge-aligned, but cfg_clk's tree of about 30 sinks is some
 # 200 ps shorter than core_clk's, which the crossings would take as skew (hold on every
