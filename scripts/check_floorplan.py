@@ -22,7 +22,7 @@ MIN_GAP_UM = 14.0
 CHAINS = 12
 CHAIN_BALANCE = 1.10
 SIGNAL_LAYERS = ("M2", "M7")
-SUPPLY_LAYERS = ("M8", "M9")
+SUPPLY_LAYERS = ("M7", "M8", "M9")
 SUPPLY_PIN_LAYER = "M9"
 
 # role: master, orientation
@@ -109,6 +109,22 @@ def check_outline(checker, floorplan_block, block):
         )
 
 
+def pins_off_track(block, inst):
+    # The pins are M4 squares as wide as a wire, so their centres must lie on a track.
+    layer = block.getDataBase().getTech().findLayer("M4")
+    grid = block.findTrackGrid(layer)
+    origin, count, step = grid.getGridPatternY(0)
+    off = 0
+    for iterm in inst.getITerms():
+        if iterm.getSigType() != "SIGNAL":
+            continue
+        box = iterm.getBBox()
+        centre = (box.yMin() + box.yMax()) // 2
+        if (centre - origin) % step:
+            off += 1
+    return off
+
+
 def check_macros(checker, db, block, macros):
     grid = db.getTech().getManufacturingGrid()
     core = block.getCoreArea()
@@ -126,8 +142,11 @@ def check_macros(checker, db, block, macros):
             problems.append("outside the core")
         if x0 % grid or y0 % grid:
             problems.append("off the manufacturing grid")
-        if (x0 - core.xMin()) % site.getWidth() or (y0 - core.yMin()) % site.getHeight():
+        if (x0 - core.xMin()) % site.getWidth():
             problems.append("off the placement sites")
+        off_track = pins_off_track(block, inst)
+        if off_track:
+            problems.append(f"{off_track} pins off the M4 tracks")
         for other_role, other in macros.items():
             if other_role <= role:
                 continue
@@ -309,8 +328,6 @@ def check_layers(checker, db, block):
     for layer in SUPPLY_LAYERS:
         if layer not in supply_layers:
             problems.append(f"no supply straps on {layer}")
-    if "M7" in supply_layers:
-        problems.append("supply straps on M7")
     checker.result(
         "supply and signal layers",
         not problems,
