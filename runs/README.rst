@@ -173,6 +173,34 @@ Runs past placement
      - not read
      - ``b1_p7_back_end.rst``
 
+   * - P8
+     - P7's synthesis, pins on tracks, M7 straps
+     - detailed routing, first iteration complete, then stopped for memory
+     - -0.3 (global route)
+     - +5.3 (global route)
+     - 0
+     - 11,922 after the first iteration
+     - not read
+     - ``b2_clean_back_end.rst``
+   * - B2
+     - clean clone of 0161bee, ``make signoff``
+     - detailed routing complete, ECO failed, final by hand
+     - -23.1 (extracted)
+     - -14.3 (extracted)
+     - 0
+     - 0 router violations, 0 antenna
+     - not read
+     - ``b2_clean_back_end.rst``
+   * - C1
+     - B2's placement, far-sink buffers (693937a)
+     - global routing
+     - -1.9 (global route)
+     - +5.2 (global route)
+     - 0
+     - not run
+     - not read
+     - ``b2_clean_back_end.rst``
+
 Sign-off runs
 ------------------------
 

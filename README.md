@@ -12,10 +12,13 @@ with seven SRAM macros and two butterflies.
 
 The design is **not signed off**. The last whole sign-off run (`second`,
 on the global-routed database of run B1) ends `SIGNOFF OPEN`: 14 checks pass
-and every miss is listed in `signoff/pending`. Detailed routing does not
-complete yet. RTL is frozen at commit f2b54e0 with the
-outline 202.39 x 184.41 um (core 200.23 x 182.25 um). Figures below come from
-the commit and run named in each row.
+and every miss is listed in `signoff/pending`. Since then, `make signoff`
+on a clean clone of commit 0161bee (run B2) routed the design with no
+router or antenna violation, and stopped in its ECO stage. The whole
+sign-off run has not yet been repeated on the routed database. RTL is
+frozen at commit f2b54e0 with the outline 202.39 x 184.41 um (core
+200.23 x 182.25 um). Figures below come from the commit and run named in
+each row.
 
 ## Targets and results
 
@@ -34,7 +37,9 @@ Runs are listed in `runs/README.rst`, each with a record.
 | Scan chains | 12, within 10% | 12 of 553 to 554 flops | P7 (f2b54e0) |
 | SLVT share | at most 32% of cells | 8.88% of placed cells | B1 (f2b54e0) |
 | Cells | about 51,000, ceiling 102,000 | 59,660 after synthesis, 64,780 placed | sign-off run `second` (b66ec8d) |
-| Routed timing, IR drop, DRC, LVS | see the limits | not measured: detailed routing stops (DRT-0255) | B1 (f2b54e0) |
+| Detailed routing | no violation | 0 router violations, 0 antenna violations | B2 (0161bee) |
+| Routed timing, extracted | 0 ps | setup -23.1 ps, hold -14.3 ps (ECO stage failed) | B2 (0161bee) |
+| IR drop, sign-off DRC, LVS | see the limits | not measured on the routed database | |
 
 ## What is closed and what is open
 
@@ -52,23 +57,28 @@ needs a reason from a report, a review or a failing test.
 
 Open, and listed in `signoff/pending` where sign-off sees them:
 
-- Detailed routing stops in its first iteration with DRT-0255 in two
-  worker boxes at `twid`'s west pins, where M8 straps cross the M5 strap
-  pair 1.7 um from the pin edge (`runs/b1_p7_back_end.rst`, runs B1, B1b,
-  R1 and R2). The cause has not been found. The committed
-  `route`, `eco`, `final` and `gds` stages have therefore not completed,
-  and `make signoff` from a clean checkout has run only up to the clock
-  tree (it was stopped there for time).
-- Sign-off's `rtl` check finds 468 of 6,679 registers whose next state
-  differs from the RTL, in the butterflies and the compounder, though the
-  whole bench passes on the same netlist (`gatesim`). Not yet explained.
-- DRC M6.W.2: the M6 pads of the M5 to M8 via stacks are 1.57 um tall,
-  over the 640 nm limit (120 markers in the windows checked).
-- Clock tree (`scripts/check_clock_tree.py`, slow corner, run B1): one
-  `core_clk` register lies 55.9 ps from the mean arrival against 47.2 ps,
-  and clock-pin slews reach 81.2 ps on a gated transform-engine leaf and
-  146.8 ps on the `cfg_clk` net that joins the reset synchronizer at the
-  south edge to the register block at the north, against 60 ps.
+- The ECO stage failed on B2: after 1,018 hold buffers and removing the
+  wires of 3,250 nets, its detailed route left many nets broken
+  (`checkConnectivity break`). B2's routed database misses setup by
+  23.1 ps and hold by 14.3 ps with extracted parasitics, and the GDS,
+  views and the whole sign-off run on it have not been run
+  (`runs/b2_clean_back_end.rst`). The cause of the DRT-0255 stop in B1
+  was the SRAM pins lying off the M4 tracks, and is fixed.
+- Sign-off's `rtl` check: with `-nofsm` synthesis 338 of 6,682 registers'
+  next states still differ from the RTL, all from registers without a
+  reset that Yosys merges or replaces by a constant, in start states the
+  design never reaches. Synthesis with `-keepdc` passes the check for 886
+  more cells but needs a synthesis script of our own
+  (`runs/rtl_check.rst`).
+- DRC M6.W.2 (120 markers in sign-off run `second`): the via stacks that
+  caused it are replaced by M7 straps in commit 0161bee, which sign-off
+  has not yet checked.
+- Clock tree (`scripts/check_clock_tree.py`, slow corner, B2 global
+  route): one `core_clk` register lies 55.7 ps from the mean arrival
+  against 47.2 ps, `psum0`'s clock is 73.8 ps late, and clock-pin slews
+  reach 87.4 and 144.3 ps against 60 ps. Commit 693937a gives far sinks
+  a buffer of their own, which brings the slews to 35.4 and 28.9 ps in
+  run C1 (global route only); the two bands still fail.
 - One drawn mutant survives (`window_length[11]` in the noise count), which
   no input can show (`doc/verification.rst`).
 - From a random start the accumulator's port-ownership assertions can fire
@@ -85,9 +95,9 @@ Each was seen to fail on a bad input.
 
 | Check | Script | Result | Database |
 |---|---|---|---|
-| Utilization, aspect ratio, keep-outs, pin sides, macro orientation, layers | `scripts/check_floorplan.py` | pass | P7 placed |
+| Utilization, aspect ratio, keep-outs, pin sides, macro orientation, pins on tracks, layers | `scripts/check_floorplan.py` | pass | B2 placed |
 | SLVT share of cells | `scripts/check_slvt.py` | 8.88% of 64,780 cells, pass | B1 global-routed |
-| Clock insertion and skew at the registers, clock-pin slew | `scripts/check_clock_tree.py` | fail: core_clk 318.1 to 414.5 ps (mean 358.5 ps, one register 55.9 ps late against 47.2 ps), slew 81.2 and 146.8 ps against 60 ps | B1 global-routed, slow corner |
+| Clock insertion and skew at the registers, clock-pin slew | `scripts/check_clock_tree.py` | fail: core_clk 320.7 to 420.3 ps (mean 364.6 ps, one register 55.7 ps late against 47.2 ps), slew 87.4 and 144.3 ps against 60 ps | B2 global-routed, slow corner |
 | Chain balance and lockups | `scripts/check_chains.py` | 12 chains of 553 to 554 flops, pass | B1 global-routed |
 | Scan shift through every chain, SRAMs unwritten | `tests/scanshift/run.sh` | pass | B1 global-routed |
 | No control output unknown after reset | `tests/fourstate/run.sh` | pass | P7 synthesis (f2b54e0) |
