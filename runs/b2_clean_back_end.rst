@@ -56,7 +56,8 @@ B2 is ``make signoff FLOW_THREADS=6`` on a clean clone of commit 0161bee
 overflow and ended at -9.5 ps setup and +5.0 ps hold after repair.
 
 Detailed routing completed for the first time, in 2 h 19 min at 6 threads
-(peak 24.4 GB)::
+(peak 24.4 GB). The picture is ``images/b2_routed.png``, drawn from the
+routed DEF by ``flow/scripts/layout_image.py``::
 
     [INFO DRT-0199]   Number of violations = 0.
     [INFO ANT-0002] Found 0 net violations.

@@ -8,7 +8,7 @@ with six radix-4 reciprocal units, and multiplies it into the modem's current
 coefficient set. It is a flat ASAP7 hard macro for 1.06 GHz (943 ps) at SS,
 with seven SRAM macros and two butterflies.
 
-![Placed layout, run P7](runs/images/p7_placed.png)
+![Routed layout, run B2](runs/images/b2_routed.png)
 
 The design is **not signed off**. The last whole sign-off run (`second`,
 on the global-routed database of run B1) ends `SIGNOFF OPEN`: 14 checks pass
