@@ -23,6 +23,10 @@ slack_summary "Before ECO"
 set setup_slack [sta::worst_slack_cmd max]
 set hold_slack [sta::worst_slack_cmd min]
 
+# Repairs aim above zero by these margins, for the changes that rerouting brings
+set ::eco_setup_margin 10
+set ::eco_hold_margin 8
+
 # Tie cells with more than one load
 # Synthesis gives one tie cell to all the constant bits of a group of ports, and with its
 # weak drive the buffers behind it see over 400 ps of slew. Each load gets a tie of its own.
@@ -63,9 +67,28 @@ foreach inst [$block getInsts] {
 }
 
 # Repair
-# Fill comes out so that new and resized cells can be placed, and goes back ahead of routing.
+# Fill comes out so that new cells can be placed, and goes back ahead of routing. The
+# incremental global route starts ahead of any edit: the resizer's cell swaps report to it,
+# and without it the first swap crashed the session.
 remove_fillers
 global_route -start_incremental
+
+# Setup: threshold swaps only. An ASAP7 cell has the same outline and pins in each of its
+# threshold flavours, so a swap keeps every wire. On B2's routed database 16 swaps cleared
+# the four setup misses (-23.1 ps) on extracted parasitics.
+if {$setup_slack < $::eco_setup_margin} {
+  repair_timing -setup -sequence vt_swap -setup_margin $::eco_setup_margin -repair_tns 100 -verbose
+}
+# What swaps leave goes to the full repair, whose resized and new cells are rerouted.
+if {[sta::worst_slack_cmd max] < 0} {
+  repair_timing -setup -setup_margin $::eco_setup_margin -repair_tns 100 -verbose
+}
+
+# Hold: buffers, repaired on the extracted parasitics of the routed nets (22 buffers for
+# 27 endpoints on B2's database)
+if {[sta::worst_slack_cmd min] < $::eco_hold_margin} {
+  repair_timing -hold -hold_margin $::eco_hold_margin -verbose
+}
 
 set split 0
 foreach tie $shared_ties {
@@ -82,26 +105,39 @@ foreach tie $shared_ties {
   }
 }
 
-# The resizer cannot work on extracted parasitics once the netlist has changed (EST-0104),
-# so the repairs see placement estimates.
-estimate_parasitics -placement
-if {$setup_slack < 0} {
-  repair_timing -setup -repair_tns 100 -verbose
-}
-if {$hold_slack < 0} {
-  repair_timing -hold -hold_margin 2 -verbose
+# Only new cells move: every cell that was placed before is locked around legalisation.
+set locked {}
+foreach inst [$block getInsts] {
+  if {[dict exists $before [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
 }
 detailed_placement
-filler_placement {DECAPx10_ASAP7_75t_* DECAPx6_ASAP7_75t_* DECAPx4_ASAP7_75t_* DECAPx2_ASAP7_75t_*
-  DECAPx1_ASAP7_75t_* FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
 
-# Wires of every net on a new, moved or resized cell are removed, so that the incremental
-# global route and the detailed router connect them afresh.
+# A threshold swap keeps the footprint. Any other change of cell, and every new or moved
+# cell, has its nets' wires removed, so that the incremental global route and the detailed
+# router connect them afresh.
+proc footprint {master} {
+  regsub {_ASAP7_75t_(R|L|SL)$} $master {} base
+  return $base
+}
 set touched {}
+set added 0
+set swapped 0
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  set now [list {*}[$inst getLocation] [[$inst getMaster] getName]]
-  if {[dict exists $before $name] && [dict get $before $name] eq $now} continue
+  set master [[$inst getMaster] getName]
+  if {[dict exists $before $name]} {
+    lassign [dict get $before $name] x y old_master
+    if {$old_master ne $master} { incr swapped }
+    if {[list $x $y] eq [$inst getLocation] && [footprint $old_master] eq [footprint $master]} continue
+  } else {
+    incr added
+  }
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
     if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
@@ -113,13 +149,16 @@ dict for {name net} $touched {
   set wire [$net getWire]
   if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
 }
-puts "ECO: [dict size $touched] nets rerouted"
+puts "ECO: $added cells added, $swapped swapped, wires of [dict size $touched] nets removed"
 
-global_connect
-global_route -end_incremental
-set_routing_layers -signal M2-M7 -clock M4-M7
-detailed_route -output_drc $reports/eco_drc.rpt -droute_end_iter 64 -verbose 1
+filler_placement {DECAPx10_ASAP7_75t_* DECAPx6_ASAP7_75t_* DECAPx4_ASAP7_75t_* DECAPx2_ASAP7_75t_*
+  DECAPx1_ASAP7_75t_* FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}
 check_placement -verbose
+global_connect
+set_routing_layers -signal M2-M7 -clock M4-M7
+global_route -end_incremental
+detailed_route -output_drc $reports/eco_drc.rpt -droute_end_iter 64 -verbose 1
+check_antennas -report_file $reports/antenna.rpt
 
 extract $reports/after.spef
 slack_summary "After ECO"

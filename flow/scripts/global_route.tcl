@@ -21,15 +21,18 @@ estimate_parasitics -global_routing
 slack_summary "After global route"
 
 # Repair
-repair_design
+# The incremental route starts ahead of each repair, so that it tracks the nets that the
+# repair changes. Up to run B2 it started after the repair and saw only the legaliser's
+# moves.
 global_route -start_incremental
+repair_design
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/congestion_repair_design.rpt
 
 estimate_parasitics -global_routing
+global_route -start_incremental
 repair_timing -setup -repair_tns 100 -verbose
 repair_timing -hold -hold_margin 5 -verbose
-global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/congestion_repair_timing.rpt
 
