@@ -2,7 +2,10 @@
 
 Run under OpenROAD's Python from the project's root, with FLOW_HOME set:
     openroad -threads 4 -no_init -no_splash -exit -python scripts/check_clock_tree.py \
-        --db build/flow/6_cts.odb
+        --db build/flow/6_cts.odb [--spef build/flow/10_final.spef]
+
+Without --spef the parasitics are estimated from placement. A routed database is read with its
+extracted parasitics, and a routed database without them fails the check.
 """
 
 import argparse
@@ -32,9 +35,11 @@ def tcl(design, command):
     return design.evalTclString("set ::check_result")
 
 
-def load(path):
+def load(path, spef):
     if not os.path.isfile(path):
         raise RuntimeError(f"{path} does not exist")
+    if spef and not os.path.isfile(spef):
+        raise RuntimeError(f"{spef} does not exist")
     os.environ["FLOW_SCRIPTS"] = os.path.join(ROOT, "flow/scripts")
     os.environ["STAGE_IN"] = os.path.abspath(path)
     tech = Tech()
@@ -45,7 +50,13 @@ def load(path):
     tcl(design, "set ::clock_tree_built 1")
     tcl(design, f"read_constraints {ROOT}/flow/constraints/func.sdc")
     tcl(design, "set_propagated_clock [all_clocks]")
-    tcl(design, "estimate_parasitics -placement")
+    routed = any(net.getWire() is not None for net in design.getBlock().getNets())
+    if spef:
+        tcl(design, f"read_spef {os.path.abspath(spef)}")
+    elif routed:
+        raise RuntimeError(f"{path} is routed: give its extracted parasitics with --spef")
+    else:
+        tcl(design, "estimate_parasitics -placement")
     return tech, design
 
 
@@ -190,6 +201,7 @@ def check_clock(checker, design, clock, period, pins, arguments):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--db", required=True, help="database after clock tree synthesis")
+    parser.add_argument("--spef", help="extracted parasitics of a routed database")
     parser.add_argument("--band-percent", type=float, default=BAND_PERCENT,
                         help="registers within this share of the period from the mean")
     parser.add_argument("--band-ps", type=float, default=BAND_PS,
@@ -201,7 +213,7 @@ def main():
     checker = Checker()
     try:
         # Tech is kept for the whole run, since the design's block goes with it.
-        tech, design = load(arguments.db)
+        tech, design = load(arguments.db, arguments.spef)
         sinks, stray = clock_sinks(design)
         checker.result(
             "clocked registers",
