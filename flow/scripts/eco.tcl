@@ -10,6 +10,35 @@ set block [ord::get_db_block]
 set reports $::env(STAGE_REPORTS)
 file mkdir $reports
 
+# Global routes
+# The incremental global route is given the routed nets' global routes: the database's guides
+# are written out and read back into the global router. The first two ECO runs started the
+# incremental route without them, and their detailed routes met over 700,000 violations in
+# the first pass, against 389 for the same router on the unchanged database. Guides that no
+# longer match the wires are the likely cause; this has not been proven. The guides are read
+# ahead of the parasitics: read after them, they left the hold repair 3 buffers and -7.1 ps
+# on B2's database, against 25 buffers and +8.1 ps.
+proc net_guides {net} {
+  set guides {}
+  foreach guide [$net getGuides] {
+    set box [$guide getBox]
+    lappend guides "[$box xMin] [$box yMin] [$box xMax] [$box yMax] [[$guide getLayer] getName]"
+  }
+  return [lsort -unique $guides]
+}
+set guides_before {}
+set guide_file $reports/before.guide
+set out [open $guide_file w]
+foreach net [$block getNets] {
+  set guides [net_guides $net]
+  if {[llength $guides] == 0} continue
+  dict set guides_before [$net getName] $guides
+  puts $out "[$net getName]\n(\n[join $guides \n]\n)"
+}
+close $out
+read_guides $guide_file
+set_routing_layers -signal M2-M7 -clock M4-M7
+
 proc extract {spef} {
   extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
   write_spef $spef
@@ -54,7 +83,23 @@ foreach net [$block getNets] {
   }
 }
 
-if {$setup_slack >= 0 && $hold_slack >= 0 && [llength $shared_ties] == 0} {
+# Input ports that meet logic with no buffer
+# Sign-off wants a buffer between every switching input and the logic. On B2's database nine
+# inputs drove logic straight: five handshake and strobe inputs and four scan inputs.
+set bare_inputs {}
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {[$bterm getIoType] ne "INPUT" || $net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} continue
+  foreach iterm [$net getITerms] {
+    if {![regexp {^(BUF|INV)} [[[$iterm getInst] getMaster] getName]]} {
+      lappend bare_inputs $bterm
+      break
+    }
+  }
+}
+puts "ECO: [llength $bare_inputs] input ports without a buffer"
+
+if {$setup_slack >= 0 && $hold_slack >= 0 && [llength $shared_ties] == 0 && [llength $bare_inputs] == 0} {
   puts "ECO: setup and hold met, nothing to change"
   write_db $::env(STAGE_OUT)
   exit
@@ -71,7 +116,18 @@ foreach inst [$block getInsts] {
 # incremental global route starts ahead of any edit: the resizer's cell swaps report to it,
 # and without it the first swap crashed the session.
 remove_fillers
+
 global_route -start_incremental
+
+# Each buffer starts at its port and is legalised with the hold buffers. The resizer adds a
+# number to the name given.
+foreach bterm $bare_inputs {
+  set box [$bterm getBBox]
+  insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -net [get_nets [[$bterm getNet] getName]] \
+    -buffer_name port_buffer_ \
+    -location [list [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]] \
+      [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]]
+}
 
 # Setup: threshold swaps only. An ASAP7 cell has the same outline and pins in each of its
 # threshold flavours, so a swap keeps every wire. On B2's routed database 16 swaps cleared
@@ -145,18 +201,30 @@ foreach inst [$block getInsts] {
     }
   }
 }
+global_route -end_incremental
+
+# A net whose guides the global router changed is rerouted too, so that no wire lies outside
+# its guides. On B2's database a global route with no edit at all dropped a few M1 guides
+# from 560 nets.
+set regrouted 0
+foreach net [$block getNets] {
+  set name [$net getName]
+  if {[dict exists $touched $name] || ![dict exists $guides_before $name]} continue
+  if {[net_guides $net] ne [dict get $guides_before $name]} {
+    dict set touched $name $net
+    incr regrouted
+  }
+}
 dict for {name net} $touched {
   set wire [$net getWire]
   if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
 }
-puts "ECO: $added cells added, $swapped swapped, wires of [dict size $touched] nets removed"
+puts "ECO: $added cells added, $swapped swapped, wires of [dict size $touched] nets removed ($regrouted for new guides alone)"
 
 filler_placement {DECAPx10_ASAP7_75t_* DECAPx6_ASAP7_75t_* DECAPx4_ASAP7_75t_* DECAPx2_ASAP7_75t_*
   DECAPx1_ASAP7_75t_* FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}
 check_placement -verbose
 global_connect
-set_routing_layers -signal M2-M7 -clock M4-M7
-global_route -end_incremental
 detailed_route -output_drc $reports/eco_drc.rpt -droute_end_iter 64 -verbose 1
 check_antennas -report_file $reports/antenna.rpt
 
