@@ -112,12 +112,33 @@ foreach inst [$block getInsts] {
 }
 
 # Repair
-# Fill comes out so that new cells can be placed, and goes back ahead of routing. The
-# incremental global route starts ahead of any edit: the resizer's cell swaps report to it,
-# and without it the first swap crashed the session.
-remove_fillers
-
+# The incremental global route starts ahead of any edit: the resizer's cell swaps report to
+# it, and without it the first swap crashed the session.
 global_route -start_incremental
+
+# Setup: threshold swaps. An ASAP7 cell has the same outline and pins in each of its
+# threshold flavours, so a swap keeps every wire. On B2's routed database 16 swaps cleared
+# the four setup misses (-23.1 ps) on extracted parasitics.
+if {$setup_slack < $::eco_setup_margin} {
+  repair_timing -setup -sequence vt_swap -setup_margin $::eco_setup_margin -repair_tns 100 -verbose
+}
+
+# Repairs that need new wires
+# Hold buffers, port buffers, tie copies and resized cells need wires, and the detailed
+# route of such a change has not yet worked: in run C3 it met 700,526 violations at 30% of
+# its first pass and was stopped, where the router alone on the unchanged routed database
+# met 244 (runs/c3_routed_signoff.rst). They run only with ECO_REROUTE=1; by default the
+# stage keeps every wire and reports what is left.
+if {!([info exists ::env(ECO_REROUTE)] && $::env(ECO_REROUTE))} {
+  puts "ECO: threshold swaps only; not repaired: [llength $shared_ties] shared tie cells,\
+    [llength $bare_inputs] unbuffered input ports, and any hold miss below"
+  slack_summary "After ECO"
+  write_db $::env(STAGE_OUT)
+  exit
+}
+
+# Fill comes out so that new cells can be placed, and goes back ahead of routing.
+remove_fillers
 
 # Each buffer starts at its port and is legalised with the hold buffers. The resizer adds a
 # number to the name given.
@@ -129,12 +150,6 @@ foreach bterm $bare_inputs {
       [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]]
 }
 
-# Setup: threshold swaps only. An ASAP7 cell has the same outline and pins in each of its
-# threshold flavours, so a swap keeps every wire. On B2's routed database 16 swaps cleared
-# the four setup misses (-23.1 ps) on extracted parasitics.
-if {$setup_slack < $::eco_setup_margin} {
-  repair_timing -setup -sequence vt_swap -setup_margin $::eco_setup_margin -repair_tns 100 -verbose
-}
 # What swaps leave goes to the full repair, whose resized and new cells are rerouted.
 if {[sta::worst_slack_cmd max] < 0} {
   repair_timing -setup -setup_margin $::eco_setup_margin -repair_tns 100 -verbose
