@@ -1,4 +1,10 @@
 # Timing ECO on the routed database, with extracted parasitics at both corners
+#
+# This session decides the repairs. By default it changes only cells' threshold flavours and
+# writes them to swaps.txt in the stage's reports, and eco_apply.tcl makes the swaps on the
+# routed database in a session of its own. Swaps made by the resizer in this session left 44
+# nets of the 16 swapped cells open in run C3 (sign-off's lvs and parasitics checks), while
+# one of those swaps made with odb alone, tried apart, kept its net's DEF wiring unchanged.
 
 source $::env(FLOW_SCRIPTS)/load.tcl
 source $::env(FLOW_SCRIPTS)/slack.tcl
@@ -99,16 +105,33 @@ foreach bterm [$block getBTerms] {
 }
 puts "ECO: [llength $bare_inputs] input ports without a buffer"
 
-if {$setup_slack >= 0 && $hold_slack >= 0 && [llength $shared_ties] == 0 && [llength $bare_inputs] == 0} {
-  puts "ECO: setup and hold met, nothing to change"
-  write_db $::env(STAGE_OUT)
-  exit
-}
-
-# Cells before the repair
+# Cells and their masters before the repair
 set before {}
 foreach inst [$block getInsts] {
   dict set before [$inst getName] [list {*}[$inst getLocation] [[$inst getMaster] getName]]
+}
+
+# The swaps made, one "instance master" line each
+proc write_swaps {block before path} {
+  set out [open $path w]
+  set count 0
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    set master [[$inst getMaster] getName]
+    if {[dict exists $before $name] && [lindex [dict get $before $name] 2] ne $master} {
+      puts $out "$name $master"
+      incr count
+    }
+  }
+  close $out
+  return $count
+}
+file delete $reports/swaps.txt
+
+if {$setup_slack >= 0 && $hold_slack >= 0 && [llength $shared_ties] == 0 && [llength $bare_inputs] == 0} {
+  puts "ECO: setup and hold met, nothing to change"
+  write_swaps $block $before $reports/swaps.txt
+  exit
 }
 
 # Repair
@@ -133,7 +156,7 @@ if {!([info exists ::env(ECO_REROUTE)] && $::env(ECO_REROUTE))} {
   puts "ECO: threshold swaps only; not repaired: [llength $shared_ties] shared tie cells,\
     [llength $bare_inputs] unbuffered input ports, and any hold miss below"
   slack_summary "After ECO"
-  write_db $::env(STAGE_OUT)
+  puts "ECO: [write_swaps $block $before $reports/swaps.txt] threshold swaps written for eco_apply.tcl"
   exit
 }
 
