@@ -19,7 +19,10 @@ set in [open $path]
 set count 0
 foreach line [split [read $in] \n] {
   if {[string trim $line] eq ""} continue
-  lassign $line name master_name
+  # Names keep their backslashes (butterflies\[0\]), so the line is split as text, not as a list.
+  set space [string last " " $line]
+  set name [string range $line 0 [expr {$space - 1}]]
+  set master_name [string range $line [expr {$space + 1}] end]
   set inst [$block findInst $name]
   set master [[ord::get_db] findMaster $master_name]
   if {$inst eq "NULL" || $master eq "NULL"} {
