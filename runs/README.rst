@@ -200,9 +200,18 @@ Runs past placement
      - not run
      - not read
      - ``b2_clean_back_end.rst``
+   * - C3
+     - clean clone; B2's stages to placement kept (same inputs); b001d48 from the tree, 34b1fe6 from the ECO
+     - ``make signoff`` complete: ECO by threshold swaps only, GDS, views, sign-off, own checks
+     - +10.0 (extracted, after ECO)
+     - -6.8 (extracted, fast corner)
+     - 0
+     - 0 router violations, 0 antenna
+     - not read
+     - ``c3_routed_signoff.rst``
 
 Sign-off runs
-------------------------
+-------------
 
 .. list-table::
    :header-rows: 1
@@ -239,3 +248,7 @@ Sign-off runs
      - b66ec8d with the pending list, on B1's database after ``global_connect``
      - every check, ``--record``
      - open: 14 passed, the rest listed in ``signoff/pending`` (``signoff_first.rst``)
+   * - ``b2full``
+     - 0161bee, on B2's routed database, final stage by hand, no ECO
+     - every check, ``--record``
+     - failed: 14 passed; nine checks failed only on pending rows that they had outgrown; open: slack, clocks, electrical, ir, rtl (``c3_routed_signoff.rst``)

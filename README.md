@@ -8,17 +8,18 @@ with six radix-4 reciprocal units, and multiplies it into the modem's current
 coefficient set. It is a flat ASAP7 hard macro for 1.06 GHz (943 ps) at SS,
 with seven SRAM macros and two butterflies.
 
-![Routed layout, run B2](runs/images/b2_routed.png)
+![Routed layout, run C3](runs/images/c3_routed.png)
 
-The design is **not signed off**. The last whole sign-off run (`second`,
-on the global-routed database of run B1) ends `SIGNOFF OPEN`: 14 checks pass
-and every miss is listed in `signoff/pending`. Since then, `make signoff`
-on a clean clone of commit 0161bee (run B2) routed the design with no
-router or antenna violation, and stopped in its ECO stage. The whole
-sign-off run has not yet been repeated on the routed database. RTL is
-frozen at commit f2b54e0 with the outline 202.39 x 184.41 um (core
-200.23 x 182.25 um). Figures below come from the commit and run named in
-each row.
+The design is **not signed off**. The last whole sign-off run (`full` of
+run C3, `make signoff` on a clean clone, commit 7ef9b96) ends
+`SIGNOFF FAIL`: 23 checks pass, including routing, DRC, LVS, parasitics,
+power, corners, clocks and the constraint checks. It failed `clocks` only
+because that check passed under a pending row written for an earlier run;
+the row is removed in the commit after it. Open: one hold miss of 3.3 ps,
+seven unbuffered inputs, static IR drop and the `rtl` check, each listed in
+`signoff/pending` with its figure. RTL is frozen at commit f2b54e0 with the
+outline 202.39 x 184.41 um (core 200.23 x 182.25 um). Figures below come
+from the commit and run named in each row.
 
 ## Targets and results
 
@@ -26,20 +27,20 @@ Runs are listed in `runs/README.rst`, each with a record.
 
 | Target | Specification | Measured | Run (commit) |
 |---|---|---|---|
-| Sustained solve interval, 2 butterflies | at most 17,000 cycles | 16,450 cycles | sign-off run `second` (b66ec8d) |
-| Reciprocal latency | at most 17 cycles | 15 cycles | `tests/unit/reciprocal_unit/run.sh` (f2b54e0) |
-| Coverage, lines and branches | 90% | 98.9% and 98.9% | sign-off run `second` (b66ec8d) |
-| Mutants caught | 85% of all, 70% of control | 96.7% and 100% | sign-off run `second` (b66ec8d) |
-| Setup at SS, func, placed | exit from placement: -47 ps | +10.4 ps, TNS 0 | P7 (f2b54e0) |
-| Setup and hold after global routing | 0 ps | setup 0.0 ps, hold +5.0 ps (global-route parasitics) | B1 (f2b54e0) |
-| Utilization at floorplan | 56% | 56.0% (59.6% placed with the tree and repairs) | P7, sign-off run `second` |
-| Aspect ratio | at most 1.2 | 1.099 (core 200.23 x 182.25 um) | P7 (f2b54e0) |
-| Scan chains | 12, within 10% | 12 of 553 to 554 flops | P7 (f2b54e0) |
-| SLVT share | at most 32% of cells | 8.88% of placed cells | B1 (f2b54e0) |
-| Cells | about 51,000, ceiling 102,000 | 59,660 after synthesis, 64,780 placed | sign-off run `second` (b66ec8d) |
-| Detailed routing | no violation | 0 router violations, 0 antenna violations | B2 (0161bee) |
-| Routed timing, extracted | 0 ps | setup -23.1 ps, hold -14.3 ps (ECO stage failed) | B2 (0161bee) |
-| IR drop, sign-off DRC, LVS | see the limits | not measured on the routed database | |
+| Sustained solve interval, 2 butterflies | at most 17,000 cycles | 16,450 cycles | sign-off run `full`, C3 (7ef9b96) |
+| Reciprocal latency | at most 17 cycles | 15 cycles | own checks, C3 (7ef9b96) |
+| Coverage, lines and branches | 90% | 98.9% and 98.9% | sign-off run `full`, C3 (7ef9b96) |
+| Mutants caught | 85% of all, 70% of control | 96.7% and 100% | sign-off run `full`, C3 (7ef9b96) |
+| Setup, extracted, every mode and corner | 0 ps | +1.1 ps | sign-off run `full`, C3 (7ef9b96) |
+| Hold, extracted, every mode and corner | 0 ps | -3.3 ps, one endpoint (func, FF) | sign-off run `full`, C3 (7ef9b96) |
+| Static IR drop | at most 3% | VDD 3.94%, VSS 5.38% | sign-off run `full`, C3 (7ef9b96) |
+| Routing, DRC, LVS | no violation | pass | sign-off run `full`, C3 (7ef9b96) |
+| Power at TT on the workload | | 49.0 mW | sign-off run `full`, C3 (7ef9b96) |
+| Utilization at floorplan | 56% | 55.9% | C3 floorplan (stage kept from B2, 0161bee) |
+| Aspect ratio | at most 1.2 | 1.099 (core 200.23 x 182.25 um) | C3 floorplan |
+| Scan chains | 12, within 10% | 12 of 552 to 553 flops | own checks, C3 (7ef9b96) |
+| SLVT share | at most 32% of cells | 7.96% of 65,040 cells | own checks, C3 (7ef9b96) |
+| Cells | about 51,000, ceiling 102,000 | 59,340 after synthesis, 65,040 placed | sign-off run `full`, own checks, C3 |
 
 ## What is closed and what is open
 
@@ -47,38 +48,42 @@ Closed: the specification with the floorplan and clocking
 (`doc/specification.rst`), the interface specification, the design review
 table, the bit-exact model and its vectors, the RTL, the unit testbenches
 and the top-level bench (coverage and mutants in CI), the constraints for
-both modes, and the flow from synthesis through global routing. Placed
-timing at SS meets the clock in P7. `signoff --early` passes on the placed
-database in CI.
+both modes, and the flow from synthesis to GDS and the hand-off views.
+`make signoff` runs all of it from a clean checkout (run C3), with
+detailed routing free of router and antenna violations, and sign-off's
+routing, DRC, LVS, parasitics, power, clocks and constraint checks pass on
+the result. `signoff --early` passes on the placed database in CI.
 
 **RTL freeze.** The RTL is frozen at commit f2b54e0, with the die at
 202.39 x 184.41 um and the core at 200.23 x 182.25 um. A later RTL change
 needs a reason from a report, a review or a failing test.
 
-Open, and listed in `signoff/pending` where sign-off sees them:
+Open, and listed in `signoff/pending` where sign-off sees them
+(`runs/c3_routed_signoff.rst`):
 
-- The ECO stage failed on B2: after 1,018 hold buffers and removing the
-  wires of 3,250 nets, its detailed route left many nets broken
-  (`checkConnectivity break`). B2's routed database misses setup by
-  23.1 ps and hold by 14.3 ps with extracted parasitics, and the GDS,
-  views and the whole sign-off run on it have not been run
-  (`runs/b2_clean_back_end.rst`). The cause of the DRT-0255 stop in B1
-  was the SRAM pins lying off the M4 tracks, and is fixed.
-- Sign-off's `rtl` check: with `-nofsm` synthesis 338 of 6,682 registers'
-  next states still differ from the RTL, all from registers without a
-  reset that Yosys merges or replaces by a constant, in start states the
-  design never reaches. Synthesis with `-keepdc` passes the check for 886
-  more cells but needs a synthesis script of our own
-  (`runs/rtl_check.rst`).
-- DRC M6.W.2 (120 markers in sign-off run `second`): the via stacks that
-  caused it are replaced by M7 straps in commit 0161bee, which sign-off
-  has not yet checked.
-- Clock tree (`scripts/check_clock_tree.py`, slow corner, B2 global
-  route): one `core_clk` register lies 55.7 ps from the mean arrival
-  against 47.2 ps, `psum0`'s clock is 73.8 ps late, and clock-pin slews
-  reach 87.4 and 144.3 ps against 60 ps. Commit 693937a gives far sinks
-  a buffer of their own, which brings the slews to 35.4 and 28.9 ps in
-  run C1 (global route only); the two bands still fail.
+- Hold: one endpoint misses by 3.3 ps at FF (`scan_in[5]` straight into a
+  scan flop's SI). The ECO stage closes setup with threshold swaps alone,
+  which keep every wire. Its repairs that need new wires (hold buffers,
+  port buffers, tie copies) stay behind `ECO_REROUTE=1`: in C3 their
+  detailed route met 700,526 violations at 30% of its first pass, where the
+  router alone on the unchanged database met 244. The cause is not found.
+- Seven inputs meet logic with no buffer (sign-off's `port_buffers`); they
+  wait on the same reroute, or on buffering at placement.
+- Static IR drop: 3.94% on VDD and 5.38% on VSS against 3%. No VSS pin
+  lies less than 27 mV from its feed points, so the grid between M9 and
+  the M1 rails needs strengthening; VSS also has 9 feed points to VDD's 16.
+- Sign-off's `rtl` check: 339 of 6,684 registers' next states differ from
+  the RTL, all from registers without a reset that Yosys merges or replaces
+  by a constant, in start states the design never reaches. Synthesis with
+  `-keepdc` passes the check for 886 more cells but needs a synthesis
+  script of our own (`runs/rtl_check.rst`).
+- The own clock check holds every register, not only port registers, to
+  the 47.2 ps band: in C3 one `core_clk` register lies 51.8 ps early.
+  Sign-off's port-register skew passes (39 ps or less at every corner in
+  `b2full`).
+- The ECO's resizer swaps left 44 nets open on the routed database; the
+  swaps are therefore made by `flow/scripts/eco_apply.tcl` with odb alone.
+  Why the resizer's swaps break wires is not found.
 - One drawn mutant survives (`window_length[11]` in the noise count), which
   no input can show (`doc/verification.rst`).
 - From a random start the accumulator's port-ownership assertions can fire
@@ -95,13 +100,13 @@ Each was seen to fail on a bad input.
 
 | Check | Script | Result | Database |
 |---|---|---|---|
-| Utilization, aspect ratio, keep-outs, pin sides, macro orientation, pins on tracks, layers | `scripts/check_floorplan.py` | pass | B2 placed |
-| SLVT share of cells | `scripts/check_slvt.py` | 8.88% of 64,780 cells, pass | B1 global-routed |
-| Clock insertion and skew at the registers, clock-pin slew | `scripts/check_clock_tree.py` | fail: core_clk 320.7 to 420.3 ps (mean 364.6 ps, one register 55.7 ps late against 47.2 ps), slew 87.4 and 144.3 ps against 60 ps | B2 global-routed, slow corner |
-| Chain balance and lockups | `scripts/check_chains.py` | 12 chains of 553 to 554 flops, pass | B1 global-routed |
-| Scan shift through every chain, SRAMs unwritten | `tests/scanshift/run.sh` | pass | B1 global-routed |
-| No control output unknown after reset | `tests/fourstate/run.sh` | pass | P7 synthesis (f2b54e0) |
-| Reciprocal latency | `tests/unit/reciprocal_unit/run.sh` | 15 cycles, pass | f2b54e0 |
+| Utilization, aspect ratio, keep-outs, pin sides, macro orientation, pins on tracks, layers | `scripts/check_floorplan.py` | pass | C3 |
+| SLVT share of cells | `scripts/check_slvt.py` | 7.96% of 65,040 cells, pass | C3 final |
+| Clock insertion and skew at the registers, clock-pin slew | `scripts/check_clock_tree.py` | fail: core_clk 249.2 to 342.7 ps (mean 301.0 ps, one register 51.8 ps early against 47.2 ps); SRAMs within +41.3 ps; slews 35.2 and 27.7 ps, pass | C3 final, extracted, slow corner |
+| Chain balance and lockups | `scripts/check_chains.py` | 12 chains of 552 to 553 flops, pass | C3 final |
+| Scan shift through every chain, SRAMs unwritten | `tests/scanshift/run.sh` | pass | C3 final |
+| No control output unknown after reset | `tests/fourstate/run.sh` | pass | C3 synthesis |
+| Reciprocal latency | `tests/unit/reciprocal_unit/run.sh` | 15 cycles, pass | C3 (7ef9b96) |
 
 ## Building and testing
 
