@@ -121,8 +121,12 @@ tried it, below.
 One more trial, on C3's routed database: the router alone after fill was
 removed and placed again, ``global_connect`` and ``set_routing_layers``, at
 3 threads, met 250 violations at 30% of its first pass and was stopped. So
-fill, supply connection and layer settings do not cause the 700,000; the
-edits or the global router's incremental mode remain the suspects.
+fill, supply connection and layer settings do not cause the 700,000. A
+last trial read the guides back, started and ended the incremental global
+route with no edit, and ran the router at 8 threads: 250 violations at 30%
+and 40%, stopped. The incremental global route alone is therefore not the
+cause either; the edits themselves (new cells, removed wires, swaps made by
+the resizer) remain the suspects.
 
 C3
 --
@@ -212,7 +216,8 @@ Next work
 ~~~~~~~~~
 
 - Find why the ECO's detailed route meets 700,000 violations: the router
-  alone, and after fill was placed again, stays near 250 at 30%. Until
+  alone, after fill was placed again, and after an incremental global route
+  with no edit, stays near 250 at 30%. Until
   then, buffer the seven inputs at placement and give the scan inputs'
   hold paths margin there.
 - Strengthen the grid between M9 and M1 for IR drop, and give VSS as many
