@@ -84,3 +84,9 @@ load_ff = 5
 [[goal]]
 figure = "bench_solve_interval"
 max = 17000
+
+# Outline fixed at RTL freeze: 202.392 x 184.41 um die (core 200.232 x 182.25 um at 56%
+# utilization, aspect 1.099), rounded up to the next square micron
+[[goal]]
+figure = "die_area_um2"
+max = 37324
