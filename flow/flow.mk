@@ -78,7 +78,7 @@ flow-global: flow-pdn
 
 # Scan chains and electrical repair
 flow-stitch: flow-global
-	$(call flow_stage,stitch,$(FLOW_SCRIPTS)/scan_stitch.tcl $(FLOW_COMMON) flow/constraints/peq_solver.sdc $(FLOW_DIR)/5_1_global.odb,,$(FLOW_DIR)/5_place.odb,\
+	$(call flow_stage,stitch,$(FLOW_SCRIPTS)/scan_stitch.tcl $(FLOW_COMMON) $(FLOW_SCRIPTS)/slack.tcl flow/constraints/peq_solver.sdc $(FLOW_DIR)/5_1_global.odb,,$(FLOW_DIR)/5_place.odb,\
 	  $(call flow_openroad,scan_stitch.tcl,$(FLOW_DIR)/5_1_global.odb,$(FLOW_DIR)/5_place.odb,FLOW_SDC=flow/constraints/peq_solver.sdc))
 
 # Placed timing in each mode, picture and congestion

@@ -236,10 +236,13 @@ report_clock_skew -digits 1
 slack_summary "Before repair"
 
 # Repair
-# Hold gets a 10 ps margin over the SDC's uncertainty, since routing moves the arrivals.
+# Setup is repaired to 20 ps. Run C3 lost 15 ps from here to global route's repair and
+# another 4 ps from global route to extraction. Hold gets a 10 ps margin over the SDC's
+# uncertainty, since routing moves the arrivals.
 repair_design
-repair_timing -setup -repair_tns 100 -verbose
+repair_timing -setup -setup_margin 20 -repair_tns 100 -verbose
 repair_timing -hold -hold_margin 10 -verbose
+buffer_bare_ports "After repair"
 detailed_placement
 global_connect
 check_placement -verbose

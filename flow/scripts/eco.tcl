@@ -92,18 +92,8 @@ foreach net [$block getNets] {
 # Input ports that meet logic with no buffer
 # Sign-off wants a buffer between every switching input and the logic. On B2's database nine
 # inputs drove logic straight: five handshake and strobe inputs and four scan inputs.
-set bare_inputs {}
-foreach bterm [$block getBTerms] {
-  set net [$bterm getNet]
-  if {[$bterm getIoType] ne "INPUT" || $net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} continue
-  foreach iterm [$net getITerms] {
-    if {![regexp {^(BUF|INV)} [[[$iterm getInst] getMaster] getName]]} {
-      lappend bare_inputs $bterm
-      break
-    }
-  }
-}
-puts "ECO: [llength $bare_inputs] input ports without a buffer"
+set bare_inputs [bare_ports]
+puts "ECO: [llength $bare_inputs] ports without a buffer"
 
 # Cells and their masters before the repair
 set before {}

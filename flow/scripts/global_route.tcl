@@ -23,7 +23,8 @@ slack_summary "After global route"
 # Repair
 # The incremental route starts ahead of each repair, so that it tracks the nets that the
 # repair changes. Up to run B2 it started after the repair and saw only the legaliser's
-# moves.
+# moves. Setup is repaired to 10 ps, since run C3 lost 3.9 ps from here to the extracted
+# routed database, and the ECO's threshold swaps should find margin left.
 global_route -start_incremental
 repair_design
 detailed_placement
@@ -31,8 +32,9 @@ global_route -end_incremental -congestion_report_file $reports/congestion_repair
 
 estimate_parasitics -global_routing
 global_route -start_incremental
-repair_timing -setup -repair_tns 100 -verbose
+repair_timing -setup -setup_margin 10 -repair_tns 100 -verbose
 repair_timing -hold -hold_margin 5 -verbose
+buffer_bare_ports "After repair"
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/congestion_repair_timing.rpt
 

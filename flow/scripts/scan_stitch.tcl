@@ -1,6 +1,7 @@
 # Twelve scan chains, stitched by placement
 
 source $::env(FLOW_SCRIPTS)/load.tcl
+source $::env(FLOW_SCRIPTS)/slack.tcl
 
 set block [ord::get_db_block]
 set db [ord::get_db]
@@ -180,6 +181,13 @@ puts "Scan: $lockups lockup latches"
 # where it is free, since as one net its slew reached the macro enables that it gates.
 read_constraints $::env(FLOW_SDC)
 estimate_parasitics -placement
+
+# Port buffers
+# Every port gets a buffer now, while new cells are still cheap to place and route. In run
+# C3 seven inputs reached logic directly, and one of them (scan_in[5]) missed hold at an
+# SI pin by 3.3 ps, with no way left to add a buffer on the routed database.
+buffer_ports -inputs -outputs -buffer_cell BUFx2_ASAP7_75t_R
+puts "Scan: [llength [bare_ports]] ports without a buffer after buffer_ports"
 repair_design
 
 global_connect

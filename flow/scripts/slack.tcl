@@ -11,3 +11,37 @@ proc slack_summary {label} {
   report_wns -digits 1
   report_worst_slack -min -digits 1
 }
+
+# Ports that meet logic directly: an input whose net reaches a cell other than a buffer or
+# inverter, or an output driven by one. Tie cells on constant outputs count as buffered.
+proc bare_ports {} {
+  set bare {}
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} continue
+    set direction [$bterm getIoType]
+    foreach iterm [$net getITerms] {
+      set master [[[$iterm getInst] getMaster] getName]
+      set facing [expr {$direction eq "INPUT" ? [$iterm isInputSignal] : [$iterm isOutputSignal]}]
+      if {$facing && ![regexp {^(BUF|INV|TIE)} $master]} {
+        lappend bare $bterm
+        break
+      }
+    }
+  }
+  return $bare
+}
+
+# A repair can take a port's buffer away, which sign-off's electrical check does not
+# allow. Each such port gets a buffer again beside its pin.
+proc buffer_bare_ports {label} {
+  set bare [bare_ports]
+  foreach bterm $bare {
+    set box [$bterm getBBox]
+    insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -net [get_nets [[$bterm getNet] getName]] \
+      -buffer_name port_buffer_ -net_name port_buffer_net_ \
+      -location [list [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]] \
+        [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]]
+  }
+  puts "$label: [llength $bare] ports had lost their buffer and got a new one"
+}
