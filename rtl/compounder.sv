@@ -323,8 +323,10 @@ module compounder (
   );
 
   // The difference adds the complements of the GQ CQ rows and two LSBs in the free carry bits.
-  assign {partial_i[1], partial_i[0]} = compress(products[0], products[1], ~products[2]);
-  assign {next_rows[1], next_rows[0]} = compress(partial_i[0], {partial_i[1][40:1], 1'b1}, ~products[3]);
+  // The first LSB goes into the GI CI carry row, not the compressor's below, because there it
+  // would meet the always-set LSB of the complemented carry row and leave bit 1 of rows[1] stuck at 1.
+  assign {partial_i[1], partial_i[0]} = compress(products[0], {products[1][40:1], 1'b1}, ~products[2]);
+  assign {next_rows[1], next_rows[0]} = compress(partial_i[0], partial_i[1], ~products[3]);
   assign {partial_q[1], partial_q[0]} = compress(products[4], products[5], products[6]);
   assign {next_rows[3], next_rows[2]} = compress(partial_q[0], partial_q[1], products[7]);
 

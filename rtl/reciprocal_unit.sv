@@ -253,8 +253,10 @@ module reciprocal_unit (
   end
 
   // Quotient register
-  logic quotient_load;
-  logic quotient_clk;
+  // The leading one is known, so only the 23 bits below it are stored.
+  logic        quotient_load;
+  logic        quotient_clk;
+  logic [22:0] quotient_fraction;
 
   assign quotient_load = sign_valid && (!quotient_valid || quotient_taken);
 
@@ -276,10 +278,12 @@ module reciprocal_unit (
   );
 
   always_ff @(posedge quotient_clk) begin
-    quotient <= {1'b1, remainder_not_positive ? quotient_less_one : quotient_digits};
+    quotient_fraction <= remainder_not_positive ? quotient_less_one : quotient_digits;
     quotient_shift <= sign_shift;
     divisor_zero <= sign_zero;
   end
+
+  assign quotient = {1'b1, quotient_fraction};
 
   // Caller contract
   // An operand may arrive only when the loop is free, and a result may wait in the sign stage only

@@ -325,6 +325,7 @@ module regularized_inverse (
 
   // Take
   logic [31:0] sample;
+  logic [22:0] taken_fraction;
   logic [23:0] taken_quotient;
   logic [5:0]  taken_shift;
   logic        taken_zero;
@@ -339,10 +340,13 @@ module regularized_inverse (
 
   always_ff @(posedge take_clk) begin
     sample <= held_sample[take_slot];
-    taken_quotient <= quotient[take_unit];
+    taken_fraction <= quotient[take_unit][22:0];
     taken_shift <= quotient_shift[take_unit];
     taken_zero <= divisor_zero[take_unit];
   end
+
+  // Every quotient has its leading one at bit 23, so that bit is not taken.
+  assign taken_quotient = {1'b1, taken_fraction};
 
   // Products H.I Q and -H.Q Q
   logic [39:0] product_rows [4];

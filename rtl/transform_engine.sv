@@ -550,27 +550,38 @@ module transform_engine #(
   for (genvar k = 0; k < BUTTERFLIES; k++) begin : butterflies
     logic       odd_slot;
     logic [1:0] next_slot;
+    logic [3:0] a_decode;
+    logic [7:0] b_decode;
     logic [3:0] a_select;
+    logic [6:1] b_held;
     logic [7:0] b_select;
 
     assign odd_slot = tag[2].lane[k][0];
     assign next_slot = operand_beat.lane[k];
 
-    // Operand selects are decoded a cycle early as one-hot registers, because they fan out to every operand bit.
-    always_ff @(posedge clk) begin
-      a_select <= '0;
-      b_select <= '0;
+    always_comb begin
+      a_decode = '0;
+      b_decode = '0;
       if (!single) begin
-        a_select[next_slot] <= 1'b1;
-        b_select[{1'b1, next_slot}] <= 1'b1;
+        a_decode[next_slot] = 1'b1;
+        b_decode[{1'b1, next_slot}] = 1'b1;
       end else if (span_1024) begin
-        a_select[{1'b0, next_slot[0]}] <= 1'b1;
-        b_select[{2'b01, next_slot[0]}] <= 1'b1;
+        a_decode[{1'b0, next_slot[0]}] = 1'b1;
+        b_decode[{2'b01, next_slot[0]}] = 1'b1;
       end else begin
-        a_select[{next_slot[0], 1'b0}] <= 1'b1;
-        b_select[{1'b0, next_slot[0], 1'b1}] <= 1'b1;
+        a_decode[{next_slot[0], 1'b0}] = 1'b1;
+        b_decode[{1'b0, next_slot[0], 1'b1}] = 1'b1;
       end
     end
+
+    // Operand selects are decoded a cycle early as one-hot registers, because they fan out to every operand bit.
+    // B select 7 decodes exactly as A select 3 and B select 0 is never set, so neither gets a flop of its own.
+    always_ff @(posedge clk) begin
+      a_select <= a_decode;
+      b_held <= b_decode[6:1];
+    end
+
+    assign b_select = {a_select[3], b_held, 1'b0};
 
     always_comb begin
       butterfly_a[k] = '0;
@@ -700,12 +711,10 @@ module transform_engine #(
     .statistics_a     (word_a[collect_lane]),
     .statistics_b     (word_b[collect_lane]),
     .statistics_tap_a (bit_reverse({tag[7].phase, tag[7].word})),
-    .statistics_tap_b (bit_reverse({tag[7].phase, tag[7].word | 9'd1})),
     .zero_valid       (tag_valid[2] & zero_stage),
     .zero_sample_a    (butterfly_a[0]),
     .zero_sample_b    (butterfly_b[0]),
     .zero_tap_a       (bit_reverse({tag[2].phase, tag[2].word})),
-    .zero_tap_b       (bit_reverse({tag[2].phase, tag[2].word | 9'd1})),
     .zero_a           (zero_a),
     .zero_b           (zero_b),
     .threshold_ready  (threshold_ready)

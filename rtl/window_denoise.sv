@@ -16,12 +16,10 @@ module window_denoise (
   input  logic [31:0] statistics_a,
   input  logic [31:0] statistics_b,
   input  logic [10:0] statistics_tap_a,
-  input  logic [10:0] statistics_tap_b,
   input  logic        zero_valid,
   input  logic [31:0] zero_sample_a,
   input  logic [31:0] zero_sample_b,
   input  logic [10:0] zero_tap_a,
-  input  logic [10:0] zero_tap_b,
   output logic        zero_a,
   output logic        zero_b,
   output logic        threshold_ready
@@ -57,7 +55,6 @@ module window_denoise (
   logic [31:0] sample_a;
   logic [31:0] sample_b;
   logic [10:0] sample_tap_a;
-  logic [10:0] sample_tap_b;
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -82,7 +79,6 @@ module window_denoise (
     sample_a <= statistics_valid ? statistics_a : zero_sample_a;
     sample_b <= statistics_valid ? statistics_b : zero_sample_b;
     sample_tap_a <= statistics_valid ? statistics_tap_a : zero_tap_a;
-    sample_tap_b <= statistics_valid ? statistics_tap_b : zero_tap_b;
   end
 
   // Square stage: x^2 = (h^2 << 16) + (h l << 9) + l^2 with x = 256 h + l, l unsigned
@@ -94,7 +90,6 @@ module window_denoise (
   logic [3:0][30:0] square_outer;
   logic [3:0][15:0] square_cross;
   logic [10:0]      square_tap_a;
-  logic [10:0]      square_tap_b;
 
   assign value = {sample_b, sample_a};
 
@@ -123,15 +118,15 @@ module window_denoise (
       square_cross[v] <= 16'($signed(value[v][15:8]) * $signed({1'b0, value[v][7:0]}));
     end
     square_tap_a <= sample_tap_a;
-    square_tap_b <= sample_tap_b;
   end
 
   // Power stage, with the window test: tap t is inside when (t - start) mod 2048 < length
+  // Tap B is always tap A with bit 10 set, so it is formed here rather than carried in registers.
   logic [10:0] offset_a;
   logic [10:0] offset_b;
 
   assign offset_a = square_tap_a - start_tap;
-  assign offset_b = square_tap_b - start_tap;
+  assign offset_b = {1'b1, square_tap_a[9:0]} - start_tap;
 
   function automatic logic [31:0] power_of(input logic [30:0] outer_i, input logic [30:0] outer_q,
                                            input logic [15:0] cross_i, input logic [15:0] cross_q);
