@@ -152,19 +152,21 @@ layout: gds
 VIEWS_DIR = $(FLOW_DIR)/views
 VIEWS_DB = $(FLOW_DIR)/10_final.odb
 VIEWS_INPUTS = $(FLOW_SCRIPTS)/views.tcl $(FLOW_COMMON) $(VIEWS_DB)
-VIEWS_SDC_FILES = flow/constraints/peq_solver.sdc flow/constraints/func.sdc flow/constraints/views.sdc
-VIEWS_SPEF = $(VIEWS_DIR)/peq_solver.spef
+VIEWS_SDC_FILES = flow/constraints/peq_solver.sdc flow/constraints/func.sdc flow/constraints/shift.sdc flow/constraints/views.sdc
+VIEWS_SPEF = $(FLOW_DIR)/10_final.spef
 
 # $(1) view, $(2) output, $(3) more environment
 flow_view = $(call flow_openroad,views.tcl,$(VIEWS_DB),,VIEW_KIND=$(1) VIEW_OUT=$(2) $(3))
 
-.PHONY: views views-files views-lef views-netlist views-liberty views-sdc
+.PHONY: views views-files views-lef views-netlist views-liberty views-sdc views-check
 
-# GDS and the final stage's SPEF, as written
+# GDS and the final stage's SPEF. ASAP7 has one set of extraction rules, so the SS and FF
+# files hold the same extraction, named by corner for the chip's timing setup.
 views-files: gds
 	@mkdir -p $(VIEWS_DIR)
 	cp $(FLOW_DIR)/10_final.gds $(VIEWS_DIR)/peq_solver.gds
-	cp $(FLOW_DIR)/10_final.spef $(VIEWS_SPEF)
+	cp $(VIEWS_SPEF) $(VIEWS_DIR)/peq_solver_ss.spef
+	cp $(VIEWS_SPEF) $(VIEWS_DIR)/peq_solver_ff.spef
 
 views-lef: final
 	$(call flow_stage,views_lef,$(VIEWS_INPUTS),,$(VIEWS_DIR)/peq_solver.lef,\
@@ -174,16 +176,24 @@ views-netlist: final
 	$(call flow_stage,views_netlist,$(VIEWS_INPUTS),,$(VIEWS_DIR)/peq_solver.v,\
 	  $(call flow_view,netlist,$(VIEWS_DIR)/peq_solver.v))
 
+# Liberty from views.sdc, which sets no input driver and no output load
 views-liberty: views-files
 	$(call flow_stage,views_ss,$(VIEWS_INPUTS) $(VIEWS_SDC_FILES) $(VIEWS_SPEF),slow,$(VIEWS_DIR)/peq_solver_ss.lib,\
 	  $(call flow_view,liberty,$(VIEWS_DIR)/peq_solver_ss.lib,FLOW_CORNERS=slow VIEW_SDC=flow/constraints/views.sdc VIEW_SPEF=$(VIEWS_SPEF)))
 	$(call flow_stage,views_ff,$(VIEWS_INPUTS) $(VIEWS_SDC_FILES) $(VIEWS_SPEF),fast,$(VIEWS_DIR)/peq_solver_ff.lib,\
 	  $(call flow_view,liberty,$(VIEWS_DIR)/peq_solver_ff.lib,FLOW_CORNERS=fast VIEW_SDC=flow/constraints/views.sdc VIEW_SPEF=$(VIEWS_SPEF)))
 
-# The integrator's SDC is the functional mode as signed off, driver included, with each
-# port budget's reference register written out by name.
+# The integrator's SDC of each mode is the mode as signed off, driver and load included,
+# with each port budget's reference register written out by name.
 views-sdc: views-files
-	$(call flow_stage,views_sdc,$(VIEWS_INPUTS) $(VIEWS_SDC_FILES) $(VIEWS_SPEF),,$(VIEWS_DIR)/peq_solver.sdc,\
-	  $(call flow_view,sdc,$(VIEWS_DIR)/peq_solver.sdc,FLOW_CORNERS=slow VIEW_SDC=flow/constraints/func.sdc VIEW_SPEF=$(VIEWS_SPEF)))
+	$(call flow_stage,views_sdc_func,$(VIEWS_INPUTS) $(VIEWS_SDC_FILES) $(VIEWS_SPEF),func,$(VIEWS_DIR)/peq_solver_func.sdc,\
+	  $(call flow_view,sdc,$(VIEWS_DIR)/peq_solver_func.sdc,FLOW_CORNERS=slow VIEW_SDC=flow/constraints/func.sdc VIEW_SPEF=$(VIEWS_SPEF)))
+	$(call flow_stage,views_sdc_shift,$(VIEWS_INPUTS) $(VIEWS_SDC_FILES) $(VIEWS_SPEF),shift,$(VIEWS_DIR)/peq_solver_shift.sdc,\
+	  $(call flow_view,sdc,$(VIEWS_DIR)/peq_solver_shift.sdc,FLOW_CORNERS=slow VIEW_SDC=flow/constraints/shift.sdc VIEW_SPEF=$(VIEWS_SPEF)))
 
 views: views-files views-lef views-netlist views-liberty views-sdc
+
+# The views against the routed block: Liberty arcs at SS and FF, LEF pins and layers
+views-check: views
+	$(PYTHON_EXE) scripts/check_views.py --views $(VIEWS_DIR) --db $(VIEWS_DB) --spef $(VIEWS_SPEF) \
+	  --threads $(FLOW_THREADS)

@@ -35,5 +35,9 @@ check scanshift bash tests/scanshift/run.sh "$flow/10_final.odb" "$logs/scanshif
 check fourstate env FOURSTATE_BUILD_DIR="$logs/fourstate" bash tests/fourstate/run.sh "$flow/1_synth.v"
 check reciprocal_latency env UNIT_BUILD_DIR="$logs/unit" bash tests/unit/reciprocal_unit/run.sh
 
+# Hand-off views against the routed block (make views)
+check views "${PYTHON_EXE:-python3}" scripts/check_views.py --views "$flow/views" \
+  --db "$flow/10_final.odb" --spef "$flow/10_final.spef" --work "$logs/views"
+
 echo "own checks: ${#passed[@]} passed, ${#failed[@]} failed${failed:+ (${failed[*]})}"
 test ${#failed[@]} -eq 0

@@ -36,6 +36,11 @@ if {$kind in {liberty sdc}} {
   set ::clock_tree_built 1
   read_constraints $::env(VIEW_SDC)
   set_propagated_clock [all_clocks]
+
+  # A port load set after the parasitics is timed wrongly until they are read again.
+  if {[info exists ::env(VIEW_SPEF)] && $::env(VIEW_SPEF) ne ""} {
+    read_spef $::env(VIEW_SPEF)
+  }
 }
 
 switch $kind {
@@ -71,7 +76,8 @@ switch $kind {
     }
   }
   liberty {
-    # An input driving cell would go into every arc from that port.
+    # An input driving cell would go into every arc from that port, and an output load
+    # into every output table.
     write_sdc -no_timestamp $out.sdc
     set file [open $out.sdc]
     set written [read $file]
@@ -79,6 +85,11 @@ switch $kind {
     file delete $out.sdc
     if {[string match *set_driving_cell* $written]} {
       error "$::env(VIEW_SDC) sets a driving cell on the inputs"
+    }
+    foreach {line load} [regexp -all -inline -line {^set_load\s+(?:-\S+\s+)*([-0-9.eE+]+)\s.*$} $written] {
+      if {$load != 0} {
+        error "$::env(VIEW_SDC) sets a port load: $line"
+      }
     }
 
     check_setup -verbose > $out.check_setup
