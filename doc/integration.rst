@@ -1,86 +1,23 @@
 Integration notes
 =================
 
-The solver is a flat hard macro with one supply pair on M9 and signal pins
-on three edges. These are the conditions that the chip must meet for the
-block's sign-off to hold.
+The solver is delivered as one flat ASAP7 hard macro, ``peq_solver``, with
+seven SRAM macros inside, signal pins on all four edges and one supply pair
+on M9. These notes give what the chip must provide for the block's
+sign-off to hold: where the block goes, how it is clocked, reset, fed and
+tested, and what its timing models contain. Register and port behaviour is
+in the interface specification.
 
-Clocks
-------
-
-``cfg_clk`` must be ``core_clk`` divided by two, with its rising edges
-aligned to every second rising edge of ``core_clk``. At the block's pins the
-two clocks must arrive within 25 ps of each other at every corner. The block
-times every path between them as one ``core_clk`` period and has closed them
-with those 25 ps added to the uncertainty, so a larger skew breaks timing
-that the block's views do not show.
-
-In scan shift the chip must bypass its divider, so that both clock pins
-carry the same 10 ns shift clock. With a running divider ``cfg_clk`` would be
-20 ns against 10 ns on the core side.
-
-Resets
-------
-
-Both resets are synchronous to their own clocks and active low. Hold
-``core_rst_n`` low for at least 16 ``core_clk`` cycles and ``cfg_rst_n`` for
-at least 8 ``cfg_clk`` cycles. Either can be applied alone. The interface
-specification lists what each one clears and what each port does meanwhile.
-
-Streams
--------
-
-The block has no buffer for a coefficient set. The MAC must accept
-``coef_out_*`` while it is still sending ``coef_in_*``, because the block
-takes a current-set beat only as fast as it sends a new-set beat. A MAC that
-sends a whole current set before taking any of the new one stalls both
-streams.
-
-After a core reset the block drops ``coef_in_*`` beats until its next
-``coef_req_*`` handshake. The MAC must finish or drop every set that was
-requested before that handshake.
-
-The burst receiver must keep ``probe_tvalid`` high from the moment it
-raises it until the beat is accepted, as AXI4-Stream requires. The block
-relies on this to find the start of a probe after a core reset.
-
-Power
------
-
-The block's supply pins are straps on M9. The static IR-drop budget of 3%
-per rail holds with the chip feeding each rail at points on a 50 um grid,
-VDD and VSS interleaved. A coarser bump pitch (100 um) does not hold 3%.
-The budget is the block's alone; the chip's own grid drop adds to it.
-
-Signal pins
------------
-
-.. list-table::
-   :header-rows: 1
-
-   * - Edge
-     - Interface
-     - Budget in func
-   * - west
-     - ``probe_*``
-     - 425 ps in and out
-   * - east
-     - ``coef_in_*``, ``coef_req_*``, ``coef_out_*``
-     - 520 ps
-   * - north
-     - ``csr_*``
-     - 755 ps on ``cfg_clk``
-   * - south
-     - clocks, resets, ``scan_*``
-     - 50% of the period, 40% of 10 ns in shift
-
-Budgets count from the mean clock arrival at the block's registers. Inputs
-are timed with a BUFx4_ASAP7_75t_L driver and outputs with a 5 fF load.
+Measured figures are taken from run C3 (commit 7ef9b96) and are collected in
+the section `Figures of run C3`_ at the end, so that a later run replaces
+them in one place. Everything else here follows from the specification and
+the scripts.
 
 Views
 -----
 
-``make views`` writes the hand-off views into ``build/flow/views``.
+``make views`` writes the hand-off views into ``build/flow/views`` from the
+final database ``build/flow/10_final.odb``.
 
 .. list-table::
    :header-rows: 1
@@ -88,24 +25,428 @@ Views
    * - File
      - Contents
    * - ``peq_solver.gds``
-     - the layout, streamed with the platform's layer map; the SRAMs are
-       references to the kit's fakeram cells, which have no drawn layout
+     - the layout, streamed with the platform's layer map. The SRAMs are
+       references to the kit's fakeram cells, which have no drawn layout.
    * - ``peq_solver.lef``
-     - abstract with one obstruction per used layer over the whole outline,
-       signal pins on M5 (north and south) and M6 (west and east), VDD and
-       VSS straps on M9
-   * - ``peq_solver_ss.lib``, ``peq_solver_ff.lib``
-     - timing models of the functional mode at SS and FF, each written with
-       that corner alone, from the extracted parasitics and without an input
-       driver, so the chip's own drivers count once
+     - abstract with the outline, the signal pins, the VDD and VSS straps on
+       M9 as pins, and one obstruction over the whole outline on every layer
+       that the block uses
    * - ``peq_solver.v``
-     - netlist without taps, fill and decap cells
-   * - ``peq_solver.spef``
-     - parasitics of the final layout
-   * - ``peq_solver.sdc``
-     - the functional mode as signed off, with each port budget's reference
-       register named
+     - final netlist without taps, fill and decap cells
+   * - ``peq_solver_func.sdc``, ``peq_solver_shift.sdc``
+     - each mode as signed off, with the driver and load of every port and
+       each port budget's reference register written out by name. Those
+       registers lie inside the block, so the files serve flat timing with
+       the netlist and SPEF, not the Liberty models.
+   * - ``peq_solver_ss.spef``, ``peq_solver_ff.spef``
+     - parasitics of the final layout. ASAP7 has one set of extraction rules,
+       so both files hold the same extraction, named by corner.
+   * - ``peq_solver_ss.lib``, ``peq_solver_ff.lib``
+     - timing models of the functional mode at SS and FF, each written in a
+       session with only its own corner loaded, from the extracted parasitics
+       and from an SDC with no input driver and no output load
 
-The Liberty models give the standard-cell area, not the outline, and have
-no shift mode. The SDC names internal register clock pins, so it serves
-flat timing with the netlist, not the Liberty models.
+``scripts/check_views.py`` (run by ``make views-check`` and by the own
+checks) holds these views against the routed block. It compares every
+Liberty arc with OpenSTA on the routed database at that corner, within 2 ps
+or 1%, and the LEF's pins, labels, outline and obstructions with the GDS.
+
+Placement
+---------
+
+The outline is a rectangle of 202.392 x 184.41 um with the core inset by
+1.08 um on every side (200.232 x 182.25 um). It has been fixed since the RTL
+freeze. Place the block unrotated (R0): its pins face the neighbours that
+the port budgets assume, the burst receiver to the west and the MAC's
+coefficient streams to the east, and the power analysis was made in that
+orientation.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Interface
+     - Ports
+     - Layer
+     - Pins lie between
+   * - west
+     - probe stream
+     - ``probe_*``
+     - M6
+     - y = 55.32 and 129.09 um
+   * - east
+     - coefficient streams and request
+     - ``coef_in_*``, ``coef_req_*``, ``coef_out_*``
+     - M6
+     - y = 27.66 and 156.75 um
+   * - north
+     - AXI4-Lite
+     - ``csr_*``
+     - M5
+     - x = 40.48 and 161.91 um
+   * - south
+     - clocks, resets and scan
+     - ``core_clk``, ``cfg_clk``, ``core_rst_n``, ``cfg_rst_n``,
+       ``scan_en``, ``scan_in[11:0]``, ``scan_out[11:0]``
+     - M5
+     - x = 70.84 and 131.55 um
+
+Within each interface the pins follow the order of their names, so buses
+keep their bit order along the edge, at least four tracks apart. The LEF
+gives each pin's exact rectangle.
+
+Signals inside the block route on M2 to M7 (clock trees on M4 to M7), and the
+power grid owns M8 and M9. The LEF therefore obstructs every metal layer
+from M1 to M9 over the whole outline, and the chip can route nothing across
+the block. It connects only to the pins: signal pins on M5 and M6 at the
+edges, and the VDD and VSS straps on M9, which run north to south, 1.6 um
+wide, one pair every 25 um.
+
+Around the block the chip should keep the rules that the block keeps around
+its own SRAMs: a placement halo of at least 2 um, and no channel narrower than
+14 um between the block and another macro or the core edge, because rows in
+such a gap get no tap cells. The strips in front of the pin spans must stay
+open on the pins' own layers, so that every pin can be reached from outside.
+
+Clocks
+------
+
+``core_clk`` (943 ps) and ``cfg_clk`` (1,886 ps) enter as pins on the south
+edge. The chip divides ``cfg_clk`` from ``core_clk`` by two, with its rising
+edges aligned to every second rising edge of ``core_clk``, and must deliver
+the two within 25 ps of each other at the block's pins at every corner. The
+block times every path between the clocks as one ``core_clk`` period and has
+closed those paths with the 25 ps added to the uncertainty (53 ps for setup,
+33 ps for hold), so a larger skew at the pins breaks timing that the views do
+not show.
+
+Each clock has its own tree inside the block. The ``cfg_clk`` tree is much
+smaller, and buffers at its root bring its mean arrival at the registers to
+that of ``core_clk`` at the slow corner, so the chip must deliver the pins
+aligned rather than skewed. The insertion delay of each tree is in
+`Figures of run C3`_, and the Liberty models give its minimum and maximum
+for each clock pin at their corner. The block was closed with every input,
+clock pins included, driven by a ``BUFx4_ASAP7_75t_L``, so the chip's clock
+drivers should give edges no slower than that.
+
+In scan shift the chip must bypass its divider, so that both clock pins
+carry the same 10 ns shift clock, again within 25 ps of each other. With the
+divider running, ``cfg_clk`` would be 20 ns against 10 ns on the core side.
+
+Resets
+------
+
+Both resets are synchronous to their own clocks and active low. The block
+registers each twice on entry and passes it through two more registers, so
+a reset acts four rising edges of its clock after the pin: outputs with a
+reset value take it at the fifth rising edge after the pin falls, and can
+leave it from the fifth after it rises. The clocks must run throughout the
+reset.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pin
+     - Clock
+     - Minimum length
+     - Input budget
+   * - ``core_rst_n``
+     - ``core_clk``
+     - 16 ``core_clk`` cycles
+     - 471.5 ps
+   * - ``cfg_rst_n``
+     - ``cfg_clk``
+     - 8 ``cfg_clk`` cycles
+     - 943 ps
+
+The entry registers are timed as ordinary synchronous inputs with the budget
+above, not as a synchronizer. The chip must therefore drive each reset pin
+from a register on that pin's clock (the output of its own reset
+synchronizer, for example), never from an asynchronous source.
+
+Either reset can be applied alone, at any time:
+
+* A core reset alone empties the ready queue, drops any solve in progress,
+  clears the core registers and counters, and then sweeps both probe banks
+  for 2,048 cycles, during which ``probe_tready`` stays low. A set on
+  ``coef_out_*`` is cut short. Until the next ``coef_req_*`` handshake the
+  block accepts and drops ``coef_in_*`` beats, so the MAC must finish or
+  drop every set that was requested before it. The configuration registers
+  and the twiddle table keep their values.
+* A ``cfg_clk`` reset alone returns the configuration registers to their
+  reset values and ends any AXI4-Lite access in progress without a
+  response. The chip must reset the AXI4-Lite master with it, or the master
+  waits for ever. A solve that has started keeps the configuration that it
+  captured.
+
+The order of release is free. The core starts nothing until the host pushes
+a request through the register block, and the transfers between the clocks
+are cleared on both sides while either reset is applied. After a core reset, an access to a core
+register that starts within 16 ``core_clk`` cycles of ``core_rst_n`` rising
+can still complete with SLVERR and no effect, so the host should wait that
+long. After power-up the host must load the twiddle table while the engine
+is idle, before the first solve. The table survives later resets and scan
+shift, since every SRAM's chip enable is held low while ``scan_en`` is high.
+
+Streams
+-------
+
+The block holds no coefficient set. It takes a beat of the current set on
+``coef_in_*`` only as fast as it sends a beat of the new set on
+``coef_out_*``, so the MAC must accept the new set while it is still sending
+the current one. A MAC that sends a whole current set before it takes any of
+the new one stalls both streams. Sets leave in the order of their requests.
+
+The burst receiver must keep ``probe_tvalid`` high from the moment it raises
+it until the beat is accepted, as AXI4-Stream requires. After a core reset
+the block relies on this to find the start of a probe. It accepts at most one
+probe beat every two cycles.
+
+Power
+-----
+
+The block has one supply pair, VDD and VSS, at 0.70 V at the typical corner
+and 0.63 V at the slow one. Its supply pins are the M9 straps. Power and
+current in `Figures of run C3`_ are sign-off's figures for the final
+netlist on the bench's sustained workload at the typical corner; the
+current per rail is that power divided by 0.70 V.
+
+The fakeram macros carry no power data, so sign-off adds the specification's
+estimates for the SRAMs:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Macro
+     - Instances
+     - Estimate each
+     - Total
+   * - ``fakeram7_2048x39``
+     - ``psum0``, ``psum1``
+     - 3.0 mW
+     - 6.0 mW
+   * - ``fakeram_256x128``
+     - ``wbuf0`` to ``wbuf3``
+     - 2.5 mW
+     - 10.0 mW
+   * - ``fakeram7_256x32``
+     - ``twid``
+     - 0.8 mW
+     - 0.8 mW
+
+The 16.8 mW of SRAMs makes the block's power, current and IR drop
+estimates.
+
+The IR-drop figures in `Figures of run C3`_ are the block's own static
+drop, from the M9 feed points listed under ``[power]`` in the sign-off
+configuration, which stand in for the chip's bumps (16 for VDD and 9 for
+VSS). The specification limits the block to 3% per rail. The chip's own drop,
+from the bumps through its package and grid to those points, adds to the
+block's, so the chip must budget the sum.
+
+Bump map
+~~~~~~~~
+
+The bumps that feed the block's M9 straps are given in this subsection.
+
+Timing
+------
+
+The block was closed to the port budgets below in ``func``
+(``flow/constraints/peq_solver.sdc``). Each budget is an input or output
+delay counted from the mean clock arrival at the block's registers, which the
+SDC views name as a reference register. For example, ``probe_tdata`` must
+reach its pin no later than 425 ps after a ``core_clk`` edge reaches the
+block's registers, which is 425 ps plus the tree's mean insertion delay after
+the edge at the pin. The minimum of every budget is 0 ps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Clock
+     - Input, max
+     - Output, max
+   * - ``probe_*``
+     - ``core_clk``
+     - 425 ps
+     - 425 ps
+   * - ``coef_in_*``, ``coef_req_*``, ``coef_out_*``
+     - ``core_clk``
+     - 520 ps
+     - 520 ps
+   * - ``csr_*``
+     - ``cfg_clk``
+     - 755 ps
+     - 755 ps
+   * - ``core_rst_n``, ``scan_en``, ``scan_in[*]``, ``scan_out[*]``
+     - ``core_clk``
+     - 471.5 ps
+     - 471.5 ps
+   * - ``cfg_rst_n``
+     - ``cfg_clk``
+     - 943 ps
+     -
+   * - every port in ``shift``
+     - its interface's clock, 10 ns
+     - 4,000 ps
+     - 4,000 ps
+
+Inputs were timed with a ``BUFx4_ASAP7_75t_L`` driver and outputs with a
+5 fF load. Both modes carry the specification's uncertainty (28 ps setup,
+8 ps hold) and 5% derates on cells and nets, early and late. ``scan_en`` is
+held at 0 in ``func`` and at 1 in ``shift``.
+
+The Liberty models contain, for the functional mode at their corner:
+
+* the pin directions and input capacitances,
+* the setup and hold time of every timed input against its clock pin, one
+  value each for a rising and a falling input,
+* the clock-to-output delay of every output against the load, with its
+  output transition,
+* the minimum and maximum insertion delay of each clock pin.
+
+They leave out:
+
+* the outline (their area is the standard-cell area) and the shift mode,
+* OCV derates and uncertainty, which the chip's own SDC must apply. The
+  chip's ``-cell_delay`` derate then scales the clock-to-output arcs but not
+  the setup and hold values, so these carry none of the block's own 5%,
+* the input transition: setup and hold are single values for an ideal input
+  edge,
+* the resistance of the wire between an output's driver and its pin, so the
+  clock-to-output is slightly optimistic at large loads.
+  ``scripts/check_views.py`` prints the difference at 5 fF,
+* the earliest clock-to-output. One table serves both setup and hold, and it
+  holds the latest arrival, so a hold check at the chip's receiving register
+  is optimistic by the spread of the block's output registers.
+  ``scripts/check_views.py`` prints that spread too,
+* power and leakage, and every path inside the block, which only flat timing
+  with the netlist and SPEF shows.
+
+Because every output is driven from a register and every input enters a
+register or clock gate after a few gates, none of the port arcs passes
+through an SRAM. The SRAMs do bind inside the block. The fakeram Liberty has
+one typical view, which serves both corners with a 10% derate either way,
+so the slack of every path into or out of an SRAM, and with it the block's
+worst setup and hold in `Figures of run C3`_, is an estimate. So are the
+power, current and IR drop (see `Power`_). The GDS has no layout inside the
+SRAMs, so DRC and LVS do not see them.
+
+Test
+----
+
+Scan is full. Every flop is a scan flop (``SDFH``) on one of 12 chains, each
+chain from ``scan_in[i]`` to ``scan_out[i]`` for i = 0 to 11. The chains
+are stitched after placement along a space-filling curve over the die, in
+slices of equal length, so their lengths differ by at most one flop (see
+`Figures of run C3`_). Within a chain the flops of each clock stay together,
+and where a chain changes from one clock to the other a lockup latch
+(``scan_lockup_i``) lies between them. ``SDFH`` has only an inverting
+output, so data is inverted once per flop and a chain of odd length inverts.
+
+In shift, ``scan_en`` is high and both clock pins carry the same 10 ns clock
+(100 MHz) with the divider bypassed. Every clock gate is then open, since its
+test enable is ``scan_en``, and every SRAM's chip enable is held low, so
+shifting never writes or reads an SRAM. In functional mode ``scan_en`` must
+be held low. It is a constant in both signed-off modes, so its own
+transitions are not timed: change it with the clocks stopped, or allow it at
+least one shift period before the next rising edge (not verified). A
+capture mode and ATPG patterns are not part of the hand-off.
+
+``tests/scanshift/run.sh`` simulates shift in Icarus on the final netlist,
+without delays. It reads the chains from the netlist, shifts an all-zero
+flush and then a random pattern through every chain at the same time, and
+requires each output to be its input delayed by the chain's length and
+inverted by its parity. It also preloads every SRAM and fails if a word
+changes or an SRAM is enabled during shift. Timing in shift is sign-off's
+``shift`` mode. Its result for run C3 is in `Figures of run C3`_.
+
+Figures of run C3
+-----------------
+
+Run C3 is ``make signoff`` on a clean clone at commit 7ef9b96, with its
+sign-off run ``full`` and the own checks. Figures are at the slow corner
+with extracted parasitics unless the row says otherwise.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Run C3
+     - From
+   * - ``core_clk`` insertion delay to the registers, SS
+     - 249.2 to 342.7 ps, mean 301.0 ps
+     - own clock check
+   * - ``core_clk`` insertion delay, FF
+     - not recorded
+     -
+   * - ``cfg_clk`` insertion delay, SS and FF
+     - not recorded
+     -
+   * - Worst setup, every mode and corner
+     - +1.1 ps
+     - sign-off
+   * - Worst hold, every mode and corner
+     - -3.3 ps (``func``, FF)
+     - sign-off
+   * - Power at TT on the workload, SRAM estimates included
+     - 49.0 mW
+     - sign-off
+   * - Current per rail at TT
+     - 70.0 mA
+     - 49.0 mW / 0.70 V
+   * - Static IR drop, VDD
+     - 27.6 mV (3.94%)
+     - sign-off
+   * - Static IR drop, VSS
+     - 37.7 mV (5.38%)
+     - sign-off
+   * - Scan chains
+     - 12 of 552 or 553 flops
+     - own chain check
+   * - Scan shift simulation
+     - pass, every chain, no SRAM written or enabled
+     - ``tests/scanshift``
+   * - Cells placed
+     - 65,040
+     - own checks
+
+The views of run C3 were written before the Liberty models lost their
+output load, and were not held against the block by
+``scripts/check_views.py``, which did not exist then.
+
+Not signed off
+~~~~~~~~~~~~~~
+
+Run C3 ends ``SIGNOFF FAIL`` with 23 checks passed. The sign-off items below
+stand in ``signoff/pending``, and the last row is one of the project's own
+checks:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Figure in run C3
+     - What it means for the chip
+   * - Hold, ``func`` at FF
+     - -3.3 ps at one endpoint, ``scan_in[5]`` to
+       ``csr_block.config_window_length[11]/SI``
+     - a scan input; it matters only if ``scan_in[5]`` changes in
+       functional mode
+   * - Port buffers
+     - 7 inputs meet logic with no buffer: ``coef_in_tvalid``,
+       ``csr_rready``, ``csr_wstrb[1:0]``, ``probe_tvalid`` and two scan
+       inputs
+     - their pin capacitance in the Liberty is that of the logic behind
+       them
+   * - Static IR drop
+     - VDD 3.94%, VSS 5.38%, against 3%
+     - the block alone already exceeds its share
+   * - ``rtl`` check
+     - 339 of 6,684 registers' next states differ from the RTL in start
+       states that the design never reaches
+     - none at the ports; sign-off's gate-level simulation passes
+   * - Own clock check
+     - one ``core_clk`` register 51.8 ps early against a band of 47.2 ps
+     - none at the ports; sign-off's port-register skew passes
