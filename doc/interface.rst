@@ -2,19 +2,20 @@ Jubail-PEQ solver interface
 ===========================
 
 This is what the solver shows at its ports and registers. The arithmetic
-behind the coefficients is in the specification (``doc/specification.rst``),
-and a testbench needs both.
+behind the coefficients is in the specification, and a testbench needs
+both.
 
 Ports
 -----
 
-Every output is driven from a register, and every data and valid input is
-registered at the boundary. ``coef_in_tready`` and the AXI4-Lite readies are
-driven from registers with a skid entry behind them. ``probe_tready`` is a
-register that rises at most every second cycle, so a beat is always taken
-before the next one can arrive and no skid entry is needed.
-``coef_out_tready`` feeds the enable of the output register, as an
-AXI4-Stream source must.
+Every output is driven from a register, and every input passes at most a few
+gates before its first register or clock gate, so no input reaches an output
+in the same cycle. ``coef_in_tready`` is driven from a register with a skid
+entry behind it, and each AXI4-Lite ready from a register in front of a
+channel that holds one request. ``probe_tready`` is a register that rises at
+most every second cycle, so a beat is always taken before the next one can
+arrive and no skid entry is needed. ``coef_out_tready`` feeds the enable of
+the output register, as an AXI4-Stream source must.
 
 .. list-table::
    :header-rows: 1
@@ -319,6 +320,11 @@ Abort
    and dropped up to its TLAST, and the bank is swept clear (2,048 cycles)
    before any request uses it. The next request then starts in a clean bank.
 
+   An abort of a head that is being accumulated waits 16 ``core_clk`` cycles
+   before it answers. If the head's last probe has already been summed when
+   the abort reaches the accumulator, the abort loses: the request leaves the
+   queue and is solved as usual, and ``ABORT`` completes with SLVERR.
+
 Twiddles
    ``TWIDDLE`` can be read and written only while the transform engine is
    idle (``STATUS[8]`` low). An access while it is busy completes with
@@ -330,14 +336,19 @@ Order of requests
    The slave serves one access at a time. Write address and write data may
    arrive in either order or together. When a read and a complete write are
    waiting in the same cycle the write is served first. A core register
-   access takes a few ``core_clk`` cycles to complete.
+   access takes a few ``core_clk`` cycles to complete. A write to
+   ``IRQ_STATUS`` that clears a bit in the cycle in which a new event of that
+   bit arrives leaves the bit set.
 
 Resets
 ------
 
 The minimum lengths are 16 ``core_clk`` cycles for ``core_rst_n`` and 8
 ``cfg_clk`` cycles for ``cfg_rst_n``. Each reset may be applied alone or
-with the other, at any time.
+with the other, at any time. A reset acts four rising edges of its clock
+after the pin, so the outputs below take their reset values at the fifth
+rising edge after the pin falls and can leave them from the fifth after it
+rises.
 
 While the core is in reset ``probe_tready``, ``coef_in_tready``,
 ``coef_req_valid``, ``coef_out_tvalid`` and ``coef_out_tlast`` are low. A
@@ -373,7 +384,9 @@ beat 0 of the requested set. A beat accepted in the cycle of the handshake
 already belongs to the requested set.
 
 A ``cfg_clk`` reset alone returns the configuration registers to their
-reset values and ends any access in progress without a response. A solve
+reset values and ends any access in progress without a response. An access
+to a core register that had already reached the core may still take effect
+there. A solve
 that has started keeps the configuration that it captured, and the next
 solve uses the reset values unless the host writes new ones. Neither reset
 alone creates or repeats a request between the clocks.

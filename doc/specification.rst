@@ -11,8 +11,8 @@ set, which the MAC streams in, and the new set streams out. The block is a
 flat ASAP7 hard macro (top module ``peq_solver``) closed at 1.06 GHz at the
 slow corner, with seven SRAM macros.
 
-What is seen at the ports and registers is in the interface specification
-(``doc/interface.rst``). This document gives the arithmetic, the units and
+What is seen at the ports and registers is in the interface specification.
+This document gives the arithmetic, the units and
 their schedule, the clocks and resets, and the unit boundaries inside the
 block. The reference model (``model/peq_model.py``) implements the arithmetic
 below bit for bit.
@@ -302,10 +302,10 @@ f2b54e0 gives 7,689 um^2 of standard cells and the seven SRAMs take
 12,743 um^2, so the core needs 36,486 um^2. Its height is fixed by the
 buffer columns: two 84.0 um ``fakeram_256x128`` stacked from the south edge
 (168.24 um on the row grid) plus a 14 um strip for the register block above
-them, 182.25 um in all. The width follows from the area, 200.23 um, so the
+them, 182.25 um in all. The width follows from the area, 200.232 um, so the
 aspect ratio is 1.099. The die adds 1.08 um on every side (four rows), which
 keeps the outer followpins and their vias whole, so the outline is
-202.39 x 184.41 um. This outline is fixed from the RTL freeze on, and the
+202.392 x 184.41 um. This outline is fixed from the RTL freeze on, and the
 floorplan stage stops if synthesis would size the core more than 1% away
 from it. Synthesis without state-machine extraction sizes it at
 199.80 um wide (7,646 um^2 of cells), so the frozen core holds 55.9%.
@@ -328,18 +328,24 @@ rows would get no tap cells.
 Pins follow the data flow: ``probe_*`` on the west edge (M6), the
 coefficient streams on the east edge (M6), ``csr_*`` on the north edge (M5)
 and clocks, resets and scan on the south edge (M5). Signals route on M2 to
-M7. The grid has M1 and M2 followpins, M5 and M6 straps at a 5.4 um pitch
-(M5 also over the SRAMs, onto their M4 supply bars), M7 straps at 13.5 um
-for each rail, M8 straps at 27 um and M9 straps at 25 um, with the block's
-supply pins on M9. Each layer connects only to the next one, so no via
-stack needs wide pads on the layers it passes.
+M7 and the clock trees on M4 to M7. The grid has M1 and M2 followpins, M5
+and M6 straps at a 5.4 um pitch (M5 also over the SRAMs, onto their M4
+supply bars), M7 straps at 13.5 um for each rail, M8 straps at 27 um and M9
+straps at 25 um, with the block's supply pins on M9. The M2 rails join the
+M5 straps through stacked vias. From M5 up each layer connects only to the
+next one, because a stack from M5 to M8 leaves a 1.6 um pad on M6, over
+M6's width limit of 640 nm (M6.W.2 in the first whole sign-off run).
 
-Clock trees are built for ``core_clk`` and ``cfg_clk`` after placement.
-The SRAMs are clocked from the register tree, each through a buffer of its
-own beside its clock pin, so that they see the registers' arrival rather
-than a macro tree of their own. The ``cfg_clk`` tree has about 30 sinks and
-comes out some 140 ps shorter than ``core_clk``'s, so buffers at its root
-bring its mean arrival at the registers to within 10 ps of ``core_clk``'s.
+Clock trees are built for ``core_clk`` and ``cfg_clk`` after placement,
+from leaf clusters of at most 20 sinks within 40 um. The SRAMs are clocked
+from the register tree, each through a buffer of its own beside its clock
+pin, so that they see the registers' arrival rather than a macro tree of
+their own. A sink more than 30 um from its leaf buffer gets a buffer of its
+own, shared by such sinks within 40 um of each other. The ``cfg_clk`` tree
+is small (176 sinks in run B1) and came out 138.1 ps ahead of
+``core_clk``'s mean arrival there, so buffers at its root bring its mean
+arrival at the registers to within one buffer's delay of ``core_clk``'s at
+the slow corner. In B1 six BUFx4 of 24.4 ps each left it 7.3 ps behind.
 
 Clocks and resets
 -----------------
@@ -372,8 +378,9 @@ request is raised, and each domain's reset state is passed to the other
 before its toggle clears.
 
 Each reset is active low and synchronous to its own clock. It is registered
-twice on entry and then distributed as a pipelined synchronous reset. A
-register group with a reset value opens its clock gate during reset.
+twice on entry and twice more, and the last register drives its domain's
+synchronous reset, so a reset acts four rising edges after the pin changes.
+A register group with a reset value opens its clock gate during reset.
 
 .. list-table::
    :header-rows: 1
@@ -384,20 +391,26 @@ register group with a reset value opens its clock gate during reset.
    * - ``core_rst_n``
      - 16 ``core_clk`` cycles
      - the ready queue, solves in progress, both banks (swept after the
-       reset), the core status and interrupt bits
+       reset), the core status, counters and interrupt bits
    * - ``cfg_rst_n``
      - 8 ``cfg_clk`` cycles
      - the AXI4-Lite slave and the configuration registers
 
-The lengths cover the two entry registers, the distribution pipeline and the
-toggles' copies in the other domain, with margin.
+The lengths cover the four registers on the way in and the toggles' copies
+in the other domain, with margin.
 
 Modes
    ``func`` runs both clocks. In ``shift`` both clock pins carry the same
    10 ns shift clock, ``scan_en`` is high, every clock gate is open (its test
    enable is ``scan_en``) and every SRAM's chip enable is held low. Scan is
-   full, on 12 chains within 10% of each other in length, stitched after
-   placement, with a lockup latch wherever a chain changes clock.
+   full, on 12 chains from ``scan_in[i]`` to ``scan_out[i]``. They are
+   stitched after global placement along a space-filling curve over the
+   die, in slices of equal length, so their lengths differ by at most one
+   flop. Within a chain the flops of each clock stay together, so a chain
+   changes clock at most once, through a lockup latch, and no chain ends on
+   a register that samples the other clock's registers directly. The scan
+   flop (``SDFH``) has only an inverting output, so a chain inverts once per
+   flop.
 
 Unit boundaries
 ---------------
@@ -454,10 +467,10 @@ high for one cycle.
    ``core_access_valid`` (pulse) with ``core_access_write``,
    ``core_access_address[11:0]`` and ``core_access_wdata[31:0]``; back
    ``core_access_done`` (pulse), ``core_access_error`` and
-   ``core_access_rdata[31:0]``. The configuration registers (lambda, window,
-   denoise multiple, interrupt enables) are ``cfg_clk`` registers that the
-   core samples directly, and the core's interrupt status goes back as a
-   level.
+   ``core_access_rdata[31:0]``. The configuration registers (lambda, window and
+   denoise multiple) are ``cfg_clk`` registers that the core samples
+   directly. The core's interrupt status goes back as a level, and the
+   interrupt enables stay in ``csr_block``.
 
 SRAM wrappers
    Each wrapper takes ``clk``, ``scan_en``, ``chip_enable``,
