@@ -181,10 +181,10 @@ Either reset can be applied alone, at any time:
 
 The order of release is free. The core starts nothing until the host pushes
 a request through the register block, and the transfers between the clocks
-are cleared on both sides while either reset is applied. After a core reset, an access to a core
-register that starts within 16 ``core_clk`` cycles of ``core_rst_n`` rising
-can still complete with SLVERR and no effect, so the host should wait that
-long. After power-up the host must load the twiddle table while the engine
+are cleared on both sides while either reset is applied. After a core
+reset, an access to a core register that starts within 16 ``core_clk``
+cycles of ``core_rst_n`` rising can still complete with SLVERR and no
+effect, so the host should wait that long. After power-up the host must load the twiddle table while the engine
 is idle, before the first solve. The table survives later resets and scan
 shift, since every SRAM's chip enable is held low while ``scan_en`` is high.
 
@@ -211,8 +211,8 @@ current in `Figures of run C3`_ are sign-off's figures for the final
 netlist on the bench's sustained workload at the typical corner; the
 current per rail is that power divided by 0.70 V.
 
-The fakeram macros carry no power data, so sign-off adds the specification's
-estimates for the SRAMs:
+For the SRAMs, sign-off takes the specification's estimates in place of the
+fakeram models' own power:
 
 .. list-table::
    :header-rows: 1
@@ -239,8 +239,7 @@ estimates.
 
 The IR-drop figures in `Figures of run C3`_ are the block's own static
 drop, from the M9 feed points listed under ``[power]`` in the sign-off
-configuration, which stand in for the chip's bumps (16 for VDD and 9 for
-VSS). The specification limits the block to 3% per rail. The chip's own drop,
+configuration, which stand in for the chip's bumps. The specification limits the block to 3% per rail. The chip's own drop,
 from the bumps through its package and grid to those points, adds to the
 block's, so the chip must budget the sum.
 
@@ -309,9 +308,10 @@ The Liberty models contain, for the functional mode at their corner:
 They leave out:
 
 * the outline (their area is the standard-cell area) and the shift mode,
-* OCV derates and uncertainty, which the chip's own SDC must apply. The
-  chip's ``-cell_delay`` derate then scales the clock-to-output arcs but not
-  the setup and hold values, so these carry none of the block's own 5%,
+* OCV derates and uncertainty, which the chip's own SDC must apply. A
+  ``-cell_delay`` derate at the chip scales the clock-to-output arcs but
+  leaves setup and hold alone, since those are checks, so they carry none of
+  the block's own 5%,
 * the input transition: setup and hold are single values for an ideal input
   edge,
 * the resistance of the wire between an output's driver and its pin, so the
