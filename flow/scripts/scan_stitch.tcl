@@ -1,4 +1,4 @@
-# Twelve scan chains, stitched by placement
+# Twelve scan chains, stitched by clock gate and placement
 
 source $::env(FLOW_SCRIPTS)/load.tcl
 source $::env(FLOW_SCRIPTS)/slack.tcl
@@ -51,23 +51,86 @@ proc hilbert_index {x y} {
   return $index
 }
 
-# Scan flops with their clock and place on the curve
+# Clock gate behind a net, through buffers and inverters, or "" for the free root
+proc clock_gate {net} {
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal]} continue
+    set inst [$iterm getInst]
+    set master_name [[$inst getMaster] getName]
+    if {[regexp {^ICG} $master_name]} { return [$inst getName] }
+    if {[regexp {^(BUF|INV|CKINV|HB)} $master_name]} {
+      set input [[$inst findITerm A] getNet]
+      if {$input ne "NULL"} { return [clock_gate $input] }
+    }
+  }
+  return ""
+}
+
+# Scan flops by clock gate, each gate's flops in curve order
 set die [$block getDieArea]
-set flops {}
+proc grid_index {x y} {
+  global die
+  set grid_x [expr {int(1023.0 * ($x - [$die xMin]) / [$die dx])}]
+  set grid_y [expr {int(1023.0 * ($y - [$die yMin]) / [$die dy])}]
+  return [hilbert_index $grid_x $grid_y]
+}
+
+set total 0
 foreach inst [$block getInsts] {
   if {![string match SDF* [[$inst getMaster] getName]]} continue
-  set clock [clock_source [[$inst findITerm CLK] getNet]]
+  set clk_net [[$inst findITerm CLK] getNet]
+  set clock [clock_source $clk_net]
   if {$clock eq ""} {
     error "[$inst getName] has no clock port behind it"
   }
+  set group [list $clock [clock_gate $clk_net]]
   lassign [$inst getLocation] x y
-  set grid_x [expr {int(1023.0 * ($x - [$die xMin]) / [$die dx])}]
-  set grid_y [expr {int(1023.0 * ($y - [$die yMin]) / [$die dy])}]
-  lappend flops [list [hilbert_index $grid_x $grid_y] $clock $inst]
+  lappend gate_flops($group) [list [grid_index $x $y] $clock $inst $x $y]
+  incr total
 }
-set flops [lsort -integer -index 0 $flops]
-set total [llength $flops]
-puts "Scan: $total flops"
+puts "Scan: $total flops behind [array size gate_flops] clock gates and roots"
+
+# Order of the gates
+# Until the tree is built, the gate is the best guess at a flop's leaf, so each gate's
+# flops follow one another and a shift path rarely joins two branches. Gated branches
+# arrive up to 60 ps before the free root's, so on each clock the root's flops come
+# first: the one shift path from root to gate then launches late and captures early.
+# The other gates follow along the curve by their centre, and each gate's flops run
+# from the end nearer the last flop placed.
+set groups {}
+foreach group [array names gate_flops] {
+  set gate_flops($group) [lsort -integer -index 0 $gate_flops($group)]
+  set sx 0
+  set sy 0
+  foreach member $gate_flops($group) {
+    set sx [expr {$sx + [lindex $member 3]}]
+    set sy [expr {$sy + [lindex $member 4]}]
+  }
+  set count [llength $gate_flops($group)]
+  lassign $group clock gate
+  set centre [grid_index [expr {$sx / $count}] [expr {$sy / $count}]]
+  lappend groups [list $clock [expr {$gate ne ""}] $centre $group]
+}
+set groups [lsort -integer -index 2 $groups]
+set groups [lsort -integer -index 1 $groups]
+set groups [lsort -index 0 $groups]
+
+set flops {}
+set last_x ""
+foreach entry $groups {
+  set ordered $gate_flops([lindex $entry 3])
+  if {$last_x ne ""} {
+    lassign [lrange [lindex $ordered 0] 3 4] x0 y0
+    lassign [lrange [lindex $ordered end] 3 4] x1 y1
+    if {abs($x1 - $last_x) + abs($y1 - $last_y) < abs($x0 - $last_x) + abs($y0 - $last_y)} {
+      set ordered [lreverse $ordered]
+    }
+  }
+  foreach member $ordered {
+    lappend flops [list [lindex $entry 3] {*}[lrange $member 1 2]]
+  }
+  lassign [lrange [lindex $ordered end] 3 4] last_x last_y
+}
 
 # Synchroniser first stages: D straight from a flop of the other clock
 proc first_stage {inst clock} {
@@ -85,33 +148,44 @@ proc first_stage {inst clock} {
 }
 
 # Chains
-# Consecutive stretches of the curve make compact chains of equal length. Within a chain
-# the flops of each clock stay together, so it changes clock at most once.
+# Consecutive stretches of that order make chains of equal length. Only a chain that
+# spans the change from cfg_clk's flops to core_clk's needs a lockup latch.
 set lockup_master [$db findMaster DLLx1_ASAP7_75t_L]
 set buffer_master [$db findMaster BUFx2_ASAP7_75t_L]
 set lockups 0
 for {set chain 0} {$chain < $chain_count} {incr chain} {
   set first [expr {$chain * $total / $chain_count}]
   set last [expr {($chain + 1) * $total / $chain_count - 1}]
-  set members [lsort -index 1 [lrange $flops $first $last]]
+  set members [lrange $flops $first $last]
 
   # A chain must not end on a synchroniser's first stage, which would then feed a port.
+  # The nearest flop of the same gate takes the end instead, or else one of the same clock.
   set end [lindex $members end]
   if {[first_stage [lindex $end 2] [lindex $end 1]]} {
-    for {set k [expr {[llength $members] - 2}]} {$k >= 0} {incr k -1} {
-      set candidate [lindex $members $k]
-      if {[lindex $candidate 1] eq [lindex $end 1] && ![first_stage [lindex $candidate 2] [lindex $candidate 1]]} {
-        set members [concat [lreplace $members $k $k] [list $candidate]]
-        break
+    set swap ""
+    foreach field {0 1} {
+      for {set k [expr {[llength $members] - 2}]} {$k >= 0 && $swap eq ""} {incr k -1} {
+        set candidate [lindex $members $k]
+        if {[lindex $candidate $field] eq [lindex $end $field] && ![first_stage [lindex $candidate 2] [lindex $candidate 1]]} {
+          set swap $k
+        }
       }
     }
+    if {$swap eq ""} {
+      error "chain $chain can only end on a synchroniser's first stage"
+    }
+    set members [concat [lreplace $members $swap $swap] [list [lindex $members $swap]]]
   }
 
   set previous_net [[$block findBTerm "scan_in\[$chain\]"] getNet]
   set previous_clock ""
   set previous_inst ""
+  set previous_group ""
+  set gate_changes 0
   foreach member $members {
-    lassign $member index clock inst
+    lassign $member group clock inst
+    if {$previous_group ne "" && $group ne $previous_group} { incr gate_changes }
+    set previous_group $group
     # A chain that changes clock passes through a latch open while the launching
     # clock is low, which gives the capturing side half a period of hold margin.
     if {$previous_clock ne "" && $clock ne $previous_clock} {
@@ -172,7 +246,7 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
   $buffer setLocation {*}[$previous_inst getLocation]
   $buffer setPlacementStatus PLACED
 
-  puts [format "Scan: chain %2d, %d flops" $chain [llength $members]]
+  puts [format "Scan: chain %2d, %d flops, %d changes of gate" $chain [llength $members] $gate_changes]
 }
 puts "Scan: $lockups lockup latches"
 
