@@ -241,7 +241,7 @@ slack_summary "Before repair"
 # uncertainty, since routing moves the arrivals.
 repair_design
 repair_timing -setup -setup_margin 20 -repair_tns 100 -verbose
-repair_timing -hold -hold_margin 10 -verbose
+repair_hold 10
 buffer_bare_ports "After repair"
 detailed_placement
 global_connect

@@ -44,3 +44,15 @@ proc read_constraints {path} {
     error "$path: $warning"
   }
 }
+
+# Hold repair with delay cells
+# The HB cells fall under the *xp* pattern above, which keeps weak drivers out of the
+# other repairs, but they suit hold repair: at FF an HB4xp67 gives about 2.5 times the
+# delay of a BUFx2 on 1.4 times its area. They are let in for hold repair alone, and
+# not in SLVT, which counts against the specification's share.
+proc repair_hold {margin} {
+  set delay_cells [get_lib_cells {*/HB*xp67_ASAP7_75t_R */HB*xp67_ASAP7_75t_L}]
+  unset_dont_use $delay_cells
+  repair_timing -hold -hold_margin $margin -verbose
+  set_dont_use $delay_cells
+}
