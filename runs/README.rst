@@ -124,90 +124,106 @@ is not meaningful and is listed only as read. P4 and P5 are runs of
 Runs past placement
 -------------------
 
+Each figure names the stage it was read at. "Global route" is the global
+route's own repair with global-route parasitics, "extracted" is the routed
+layout with extracted parasitics, and "sign-off" is the whole sign-off run
+on that layout (worst of every mode and corner unless a mode or corner is
+named). Setup and hold are the worst slack. The area is sign-off's standard
+cell area from ``runs/signoff.csv`` as that run left it (the commit is
+named). "Not recorded" means that the run's record gives no figure.
+
 .. list-table::
    :header-rows: 1
 
    * - Run
      - Start
      - Stage reached
-     - Setup (ps)
+     - WNS (ps)
+     - TNS (ps)
      - Hold (ps)
      - Overflow
      - DRC
-     - Cells placed
+     - Std cell area (um^2)
      - Record
    * - B1
      - P7
-     - clock tree and global routing, then detailed routing stopped (DRT-0255)
+     - global routing; detailed routing stopped (DRT-0255)
      - 0.0 (global route)
+     - 0 (global route)
      - +5.0 (global route)
      - 0
      - not run
-     - 64,780
+     - 8,854.23 (sign-off run ``second``, ae698bd)
      - ``b1_p7_back_end.rst``
    * - B1b
      - B1's clock tree
-     - global routing with a strip beside ``twid`` reduced, detailed routing stopped again
-     - +0.1 (global route)
-     - +5.0 (global route)
-     - 0
+     - global routing with a strip beside ``twid`` reduced; detailed routing stopped again
+     - not recorded
+     - not recorded
+     - not recorded
+     - not recorded
      - not run
-     - not read
+     - not recorded
      - ``b1_p7_back_end.rst``
    * - R1
      - B1b's global route, two nets taken out by hand
      - detailed routing stopped in the same two boxes
-     -
-     -
-     -
+     - not recorded
+     - not recorded
+     - not recorded
+     - not recorded
      - not run
-     - not read
+     - not recorded
      - ``b1_p7_back_end.rst``
    * - R2
      - B1b's global route, M6 and M7 stack shapes beside ``twid`` removed by hand
      - detailed routing stopped in the same two boxes
-     -
-     -
-     -
+     - not recorded
+     - not recorded
+     - not recorded
+     - not recorded
      - not run
-     - not read
+     - not recorded
      - ``b1_p7_back_end.rst``
-
    * - P8
      - P7's synthesis, pins on tracks, M7 straps
      - detailed routing, first iteration complete, then stopped for memory
      - -0.3 (global route)
+     - not recorded
      - +5.3 (global route)
      - 0
-     - 11,922 after the first iteration
-     - not read
+     - 11,922 router violations after the first iteration
+     - not recorded
      - ``b2_clean_back_end.rst``
    * - B2
      - clean clone of 0161bee, ``make signoff``
      - detailed routing complete, ECO failed, final by hand
-     - -23.1 (extracted)
-     - -14.3 (extracted)
+     - -23.1 (extracted, no ECO)
+     - -30.7 (extracted, no ECO)
+     - -14.3 (extracted, no ECO)
      - 0
-     - 0 router violations, 0 antenna
-     - not read
+     - 0 router violations, 0 antenna; sign-off ``b2full``: no marker in 258 rules
+     - 8,862.8 (sign-off run ``b2full``, ad56ef8)
      - ``b2_clean_back_end.rst``
    * - C1
      - B2's placement, far-sink buffers (693937a)
      - global routing
      - -1.9 (global route)
+     - not recorded
      - +5.2 (global route)
-     - 0
+     - not recorded
      - not run
-     - not read
+     - not recorded
      - ``b2_clean_back_end.rst``
    * - C3
-     - clean clone; B2's stages to placement kept (same inputs); b001d48 from the tree, 34b1fe6 from the ECO
+     - clean clone; B2's stages to placement kept (same inputs); b001d48 from the tree, 7ef9b96 from the ECO
      - ``make signoff`` complete: ECO by threshold swaps only, GDS, views, sign-off, own checks
-     - +10.0 (extracted, after ECO)
-     - -6.8 (extracted, fast corner)
+     - +1.1 (sign-off, after ECO)
+     - 0 (sign-off, after ECO)
+     - -3.3 (sign-off, after ECO, func at FF)
      - 0
-     - 0 router violations, 0 antenna
-     - not read
+     - 0 router violations, 0 antenna; sign-off ``drc`` passed, marker count not recorded
+     - 8,869.64 (sign-off run ``full`` of C3, 82e3751)
      - ``c3_routed_signoff.rst``
 
 Sign-off runs
