@@ -29,12 +29,47 @@ bench-mutants:
 
 include flow/flow.mk
 
-# Constraints and taps on the placed database
-early: place
+# Constraints and taps on the placed database, which is all that early sign-off reads
+early: flow-stitch
 	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_DIR)/5_place.odb -j $(SIGNOFF_THREADS) --out $(BUILD)/signoff/early
 
 # Landing check
-ci: model-test unit-test bench-mutants ci-flow early
+# The steps run side by side, each lane logging to build/logs/ci, and a failed lane's log is
+# printed at the end. The flow is the longest lane, so it gets 12 of CI's 15 cores. The
+# function checks take 6 while synthesis runs on one thread, and are done before placement.
+# Early sign-off reads only the stitched database and runs beside the placed reports.
+CI_LOGS = $(BUILD)/logs/ci
+CI_FLOW_THREADS ?= 12
+CI_FUNCTION_THREADS ?= 6
+CI_EARLY_THREADS ?= 4
+
+# $(1) lane, $(2) make targets and settings
+ci_lane = ( start=$$(date +%s); \
+	if $(MAKE) --no-print-directory $(2) > $(CI_LOGS)/$(1).log 2>&1; then \
+	  echo "ci: $(1) passed in $$(( $$(date +%s) - start )) s"; \
+	else \
+	  touch $(CI_LOGS)/$(1).failed; \
+	  echo "ci: $(1) FAILED after $$(( $$(date +%s) - start )) s, log in $(CI_LOGS)/$(1).log"; \
+	  exit 1; \
+	fi )
+
+ci:
+	@rm -rf $(CI_LOGS) && mkdir -p $(CI_LOGS); start=$$(date +%s); \
+	$(call ci_lane,tests,model-test unit-test) & tests=$$!; \
+	$(call ci_lane,function,bench-mutants SIGNOFF_THREADS=$(CI_FUNCTION_THREADS)) & bench=$$!; \
+	( $(call ci_lane,flow,flow-stitch FLOW_THREADS=$(CI_FLOW_THREADS)) || exit 1; \
+	  $(call ci_lane,floorplan,ci-flow FLOW_THREADS=$(CI_FLOW_THREADS)) & floorplan=$$!; \
+	  $(call ci_lane,early,early SIGNOFF_THREADS=$(CI_EARLY_THREADS)); early=$$?; \
+	  wait $$floorplan && exit $$early ) & flow=$$!; \
+	status=0; \
+	for lane in $$tests $$bench $$flow; do wait $$lane || status=1; done; \
+	for marker in $(CI_LOGS)/*.failed; do \
+	  test -e "$$marker" || continue; \
+	  log=$${marker%.failed}.log; \
+	  echo; echo "==== $$log"; cat "$$log"; \
+	done; \
+	echo "ci: $$(( ($$(date +%s) - start) / 60 )) min, $$(test $$status -eq 0 && echo PASS || echo FAIL)"; \
+	exit $$status
 
 # Project checks that sign-off does not make
 scanshift: place

@@ -116,7 +116,9 @@ The test command, which `.ci/run` calls:
 
 It runs the model's self-tests, the unit testbenches, `signoff run --only
 lock,design,bench,coverage,mutants`, the flow through global placement with
-the floorplan check, and `signoff run --early` on the placed database.
+the floorplan check, and `signoff run --early` on the placed database. The
+model and unit tests, the function checks and the flow run side by side, and
+each writes its log to `build/logs/ci`, which is printed if that step fails.
 `make signoff` builds everything from the RTL to GDS and the hand-off views
 (`make views`, listed in `doc/integration.rst`), runs the whole `signoff
 run` and the own checks, and prints both verdicts. Other targets: `make
