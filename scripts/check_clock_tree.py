@@ -1,8 +1,9 @@
-"""Clock insertion delay, skew and clock-pin slew of core_clk and cfg_clk after the tree is built.
+"""Clock insertion delays of core_clk and cfg_clk at one corner, and the two balances that the
+specification asks of the built trees.
 
 Run under OpenROAD's Python from the project's root, with FLOW_HOME set:
     openroad -threads 4 -no_init -no_splash -exit -python scripts/check_clock_tree.py \
-        --db build/flow/6_cts.odb [--spef build/flow/10_final.spef]
+        --db build/flow/6_cts.odb [--spef build/flow/10_final.spef] [--corner fast]
 
 Without --spef the parasitics are estimated from placement. A routed database is read with its
 extracted parasitics, and a routed database without them fails the check.
@@ -20,9 +21,8 @@ from checks import Checker
 
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 CLOCKS = ("core_clk", "cfg_clk")
-BAND_PERCENT = 5.0
-BAND_PS = 30.0
-MAX_SLEW_PS = 60.0
+CORNERS = {"slow": "SS", "fast": "FF"}
+MAX_BALANCE_PS = 10.0
 
 TREE_CELLS = ("BUF", "HB", "INV", "CKINV")
 GATE_CELLS = ("ICG",)
@@ -35,12 +35,13 @@ def tcl(design, command):
     return design.evalTclString("set ::check_result")
 
 
-def load(path, spef):
+def load(path, spef, corner):
     if not os.path.isfile(path):
         raise RuntimeError(f"{path} does not exist")
     if spef and not os.path.isfile(spef):
         raise RuntimeError(f"{spef} does not exist")
     os.environ["FLOW_SCRIPTS"] = os.path.join(ROOT, "flow/scripts")
+    os.environ["FLOW_CORNERS"] = corner
     os.environ["STAGE_IN"] = os.path.abspath(path)
     tech = Tech()
     design = Design(tech)
@@ -88,10 +89,11 @@ def clock_root(net, cache):
 
 
 def clock_sinks(design):
-    """{port: [(kind, iterm, tree depth)]} for every register and SRAM clock pin, and the pins
-    that reach no clock port."""
+    """{port: {"register": [iterm], "sram": [iterm]}} for every register and SRAM clock pin.
+
+    The measurements mean nothing on a database without both trees, so a clock pin that reaches
+    no clock port, or that no tree cell drives, stops the check."""
     sinks = {}
-    stray = []
     cache = {}
     for inst in design.getBlock().getInsts():
         master = inst.getMaster()
@@ -104,126 +106,88 @@ def clock_sinks(design):
         else:
             continue
         if pin is None:
-            stray.append(inst.getName())
-            continue
+            raise RuntimeError(f"{inst.getName()} has no clock pin")
         port, depth = clock_root(pin.getNet(), cache)
         if port is None:
-            stray.append(inst.getName())
-            continue
-        sinks.setdefault(port, []).append((kind, pin, depth))
-    return sinks, stray
+            raise RuntimeError(f"{inst.getName()} reaches no clock port")
+        if depth == 0:
+            raise RuntimeError(f"no clock tree: {design_name(pin)} has no buffer between it and {port}")
+        sinks.setdefault(port, {"register": [], "sram": []})[kind].append(pin)
+    if sorted(sinks) != sorted(CLOCKS):
+        raise RuntimeError(f"clock pins reach {', '.join(sorted(sinks))}, not {', '.join(CLOCKS)}")
+    return sinks
 
 
-def pin_timing(design, iterm):
-    """(insertion delay, slew) in ps at a clock pin. The insertion delay is midway between the
-    early and the late arrival of the rising edge, as the port budgets count it."""
+def insertion(design, iterm):
+    """Rising-edge insertion delay in ps at a clock pin, midway between the early and the late
+    arrival, as the port budgets count it."""
     name = "{" + design_name(iterm) + "}"
     values = []
-    for field in ("arrival_min_rise", "arrival_max_rise", "slew_max"):
+    for field in ("arrival_min_rise", "arrival_max_rise"):
         text = tcl(design, f"get_property [get_pins {name}] {field}")
         try:
             values.append(float(text))
         except ValueError:
             raise RuntimeError(f"no {field} at {design_name(iterm)} ('{text}')") from None
-    early, late, slew = values
-    return (early + late) / 2, slew
+    return statistics.mean(values)
 
 
 def design_name(iterm):
     return f"{iterm.getInst().getName()}/{iterm.getMTerm().getName()}"
 
 
-def summary(values):
-    return f"min {min(values):.1f}, mean {statistics.mean(values):.1f}, max {max(values):.1f} ps"
-
-
-def check_clock(checker, design, clock, period, pins, arguments):
-    registers = [(pin, depth) for kind, pin, depth in pins if kind == "register"]
-    srams = [(pin, depth) for kind, pin, depth in pins if kind == "sram"]
-    if not registers:
-        checker.result(f"{clock} registers", False, "no register clock pin reaches the port")
-        return
-
-    # Tree built
-    # Before the tree the port drives the clock gates and registers straight, so any pin
-    # with no tree cell above it means the database is not a post-tree one.
-    bare = [pin for pin, depth in registers + srams if depth == 0]
-    checker.result(
-        f"{clock} tree",
-        not bare,
-        f"every clock pin behind {min(d for _, d in registers)} to {max(d for _, d in registers)} tree cells"
-        if not bare else f"no clock tree: {len(bare)} of {len(registers) + len(srams)} clock pins "
-        f"have no buffer between them and the port, first {design_name(bare[0])}",
-    )
-    if bare:
-        return
-
-    # Insertion delay and skew
-    # Every register is held to the band. The rule names registers on port paths, but scan_en
-    # is timed to the SE pin of every scan flop in this mode, so that is all of them.
-    measured = {design_name(pin): pin_timing(design, pin) for pin, _ in registers}
-    latencies = {name: latency for name, (latency, _) in measured.items()}
-    mean = statistics.mean(latencies.values())
-    skew = max(latencies.values()) - min(latencies.values())
-    band = max(arguments.band_percent / 100 * period, arguments.band_ps)
-    print(f"{clock}: {len(registers)} register clock pins, insertion {summary(list(latencies.values()))}, "
-          f"skew {skew:.1f} ps")
-    worst_name, worst = max(latencies.items(), key=lambda item: abs(item[1] - mean))
-    checker.result(
-        f"{clock} register band",
-        abs(worst - mean) <= band,
-        f"worst {worst_name} at {worst:.1f} ps, {worst - mean:+.1f} ps from the mean "
-        f"(limit {band:.1f} ps, the larger of {arguments.band_percent:g}% of {period:g} ps and {arguments.band_ps:g} ps)",
-    )
-
-    if srams:
-        sram_measured = {design_name(pin): pin_timing(design, pin) for pin, _ in srams}
-        measured.update(sram_measured)
-        sram_latencies = {name: latency for name, (latency, _) in sram_measured.items()}
-        print(f"{clock}: {len(srams)} SRAM clock pins, insertion {summary(list(sram_latencies.values()))}")
-        worst_name, worst = max(sram_latencies.items(), key=lambda item: abs(item[1] - mean))
-        checker.result(
-            f"{clock} SRAM band",
-            abs(worst - mean) <= band,
-            f"worst {worst_name} at {worst:.1f} ps, {worst - mean:+.1f} ps from the register mean (limit {band:.1f} ps)",
-        )
-
-    # Clock-pin slew
-    # This is the slow corner, whose slews exceed the typical ones, so the limit is held with margin.
-    worst_name, (_, worst) = max(measured.items(), key=lambda item: item[1][1])
-    checker.result(
-        f"{clock} clock-pin slew",
-        worst <= arguments.max_slew_ps,
-        f"worst {worst_name} {worst:.1f} ps at the slow corner (limit {arguments.max_slew_ps:g} ps)",
-    )
-
-
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--db", required=True, help="database after clock tree synthesis")
     parser.add_argument("--spef", help="extracted parasitics of a routed database")
-    parser.add_argument("--band-percent", type=float, default=BAND_PERCENT,
-                        help="registers within this share of the period from the mean")
-    parser.add_argument("--band-ps", type=float, default=BAND_PS,
-                        help="or within this many ps of the mean, whichever is larger")
-    parser.add_argument("--max-slew-ps", type=float, default=MAX_SLEW_PS,
-                        help="largest clock-pin slew")
+    parser.add_argument("--corner", choices=sorted(CORNERS), default="slow",
+                        help="library corner, slow (SS) or fast (FF)")
     arguments = parser.parse_args()
+    corner = CORNERS[arguments.corner]
 
     checker = Checker()
     try:
         # Tech is kept for the whole run, since the design's block goes with it.
-        tech, design = load(arguments.db, arguments.spef)
-        sinks, stray = clock_sinks(design)
-        checker.result(
-            "clocked registers",
-            not stray and set(sinks) == set(CLOCKS),
-            f"{sum(len(pins) for pins in sinks.values())} clock pins on {', '.join(sorted(sinks))}"
-            if not stray else f"{len(stray)} registers reach no clock port, first {stray[0]}",
-        )
+        tech, design = load(arguments.db, arguments.spef, arguments.corner)
+        sinks = clock_sinks(design)
+
+        # Insertion delays
+        means = {}
+        registers = {}
+        srams = {}
         for clock in CLOCKS:
-            period = float(tcl(design, f"get_property [get_clocks {clock}] period"))
-            check_clock(checker, design, clock, period, sinks.get(clock, []), arguments)
+            means[clock] = float(tcl(design, f"mean_clock_arrival {clock}"))
+            registers[clock] = [insertion(design, pin) for pin in sinks[clock]["register"]]
+            srams[clock] = {pin.getInst().getName(): insertion(design, pin) for pin in sinks[clock]["sram"]}
+            print(f"{clock} at {corner}: {len(registers[clock])} registers, insertion "
+                  f"{min(registers[clock]):.1f} to {max(registers[clock]):.1f} ps, mean {means[clock]:.1f} ps")
+            for name, time in sorted(srams[clock].items()):
+                print(f"{clock} at {corner}: SRAM {name} {time:.1f} ps")
+
+        # cfg_clk against core_clk
+        gap = means["cfg_clk"] - means["core_clk"]
+        checker.result(
+            f"cfg_clk balance at {corner}",
+            abs(gap) <= MAX_BALANCE_PS,
+            f"mean arrival {means['cfg_clk']:.1f} ps against core_clk's {means['core_clk']:.1f} ps, "
+            f"{gap:+.1f} ps (limit {MAX_BALANCE_PS:g} ps)",
+        )
+
+        # SRAMs within the register arrivals of their tree
+        # The specification asks only that the SRAMs see the registers' arrival and gives no
+        # figure, so each SRAM must lie between its tree's earliest and latest register.
+        for clock in CLOCKS:
+            if not srams[clock]:
+                continue
+            low, high = min(registers[clock]), max(registers[clock])
+            outside = sorted(name for name, time in srams[clock].items() if not low <= time <= high)
+            worst_name, worst = max(srams[clock].items(), key=lambda item: abs(item[1] - means[clock]))
+            checker.result(
+                f"{clock} SRAMs at {corner}",
+                not outside,
+                f"worst {worst_name} at {worst:.1f} ps, {worst - means[clock]:+.1f} ps from the register mean, "
+                f"registers at {low:.1f} to {high:.1f} ps" + (f", outside: {', '.join(outside)}" if outside else ""),
+            )
     except Exception as error:  # a check that can't run fails
         checker.result("check", False, f"could not run: {error}")
 

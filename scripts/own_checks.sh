@@ -29,7 +29,8 @@ check() {
 
 check floorplan python_check scripts/check_floorplan.py --floorplan "$flow/2_floorplan.odb" --placed "$flow/5_place.odb"
 check slvt python_check scripts/check_slvt.py --db "$flow/10_final.odb"
-check clock_tree python_check scripts/check_clock_tree.py --db "$flow/10_final.odb" --spef "$flow/10_final.spef"
+check clock_tree_ss python_check scripts/check_clock_tree.py --db "$flow/10_final.odb" --spef "$flow/10_final.spef" --corner slow
+check clock_tree_ff python_check scripts/check_clock_tree.py --db "$flow/10_final.odb" --spef "$flow/10_final.spef" --corner fast
 check chains python_check scripts/check_chains.py --db "$flow/10_final.odb"
 check scanshift bash tests/scanshift/run.sh "$flow/10_final.odb" "$logs/scanshift"
 check fourstate env FOURSTATE_BUILD_DIR="$logs/fourstate" bash tests/fourstate/run.sh "$flow/1_synth.v"
