@@ -323,10 +323,8 @@ module compounder (
   );
 
   // The difference adds the complements of the GQ CQ rows and two LSBs in the free carry bits.
-  // The first LSB goes into the GI CI carry row, not the compressor's below, because there it
-  // would meet the always-set LSB of the complemented carry row and leave bit 1 of rows[1] stuck at 1.
-  assign {partial_i[1], partial_i[0]} = compress(products[0], {products[1][40:1], 1'b1}, ~products[2]);
-  assign {next_rows[1], next_rows[0]} = compress(partial_i[0], partial_i[1], ~products[3]);
+  assign {partial_i[1], partial_i[0]} = compress(products[0], products[1], ~products[2]);
+  assign {next_rows[1], next_rows[0]} = compress(partial_i[0], {partial_i[1][40:1], 1'b1}, ~products[3]);
   assign {partial_q[1], partial_q[0]} = compress(products[4], products[5], products[6]);
   assign {next_rows[3], next_rows[2]} = compress(partial_q[0], partial_q[1], products[7]);
 
@@ -345,8 +343,13 @@ module compounder (
     .gated_clk(rows_clk)
   );
 
+  // Bits 1:0 of the GI CI carry row are not stored. Bit 1 is always 1, the carry of the forced
+  // LSB and the complemented carry row's set LSB, and bit 0 is the free slot of the second LSB.
   always_ff @(posedge rows_clk) begin
-    rows <= next_rows;
+    rows[0] <= next_rows[0];
+    rows[1][40:2] <= next_rows[1][40:2];
+    rows[2] <= next_rows[2];
+    rows[3] <= next_rows[3];
     rows_lane <= lane;
     rows_zero <= !beat_needed || wrong_modem;
     rows_last <= subcarrier == 11'd2047;
@@ -377,7 +380,7 @@ module compounder (
   );
 
   always_ff @(posedge sum_clk) begin
-    sum_i <= {rows[1][40:1], 1'b1} + rows[0];
+    sum_i <= {rows[1][40:2], 2'b11} + rows[0];
     sum_q <= rows[2] + rows[3];
     sum_lane <= rows_lane;
     sum_zero <= rows_zero;
