@@ -85,13 +85,68 @@ one change; ``control`` has none and reproduces the failure.
      - 20,303.0
      - pass, 6,726 of 6,762 registers proved, 36 by 64 random runs of
        20,000 cycles
+   * - ``rtl_3`` (commit 495a752)
+     - flow, ``-nofsm``, RTL changed as below
+     - 59,521
+     - 20,216.7
+     - pass, 6,659 of 6,662 registers proved, 3 by 64 random runs of
+       20,000 cycles
 
 ``-keepdc`` clears the check for 886 more cells and 88 more flip-flops,
-every one of them constant, a duplicate or holding its own value. ORFS
-passes ``SYNTH_ARGS`` only to ``synth``, which has no such option, so it
-needs a synthesis script of our own. The flow has not taken it yet, so
-``rtl`` stays open in ``signoff/pending``. The variant netlists were not
-placed or simulated. A few points (``window.square_outer``,
-``square_rows``, ``row_sum_*``) are undecided by the solver in the flow's
-netlist, and the ``rtl_nofsm`` run has no random item, so those were not
-tested there.
+every one of them constant, a duplicate or holding its own value, so we
+did not take it into the flow. The variant netlists were not placed or
+simulated.
+
+Fix in the RTL
+--------------
+
+We removed the redundancy from the RTL itself, so that every register that
+Yosys merged or tied off no longer exists there. No change alters a value
+that a remaining register or an output sees.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Module
+     - Change
+   * - ``transform_engine``
+     - The selects are decoded combinationally and registered once.
+       ``b_select[7]`` is taken from ``a_select[3]``, and ``b_select[0]``,
+       which no mode ever sets, is a constant 0.
+   * - ``reciprocal_unit``, ``regularized_inverse``
+     - ``quotient`` and ``taken_quotient`` store only bits 22 to 0 and get
+       the leading 1 by assignment. The port ``quotient`` keeps its 24 bits.
+   * - ``compounder``
+     - Bits 1 and 0 of ``rows[1]`` are not stored, and the sum adds the
+       constant ``2'b11`` in their place.
+   * - ``window_denoise``
+     - ``sample_tap_b`` and ``square_tap_b`` are gone, along with the
+       inputs ``statistics_tap_b`` and ``zero_tap_b``. The window test forms
+       tap B as tap A with bit 10 set.
+
+Synthesis of commit 495a752 keeps 6,630 flip-flops, as many as the
+``rtl_nofsm`` netlist, where Yosys had removed the same registers. The
+netlist has 174 more cells (20,216.7 against 20,201.7 um^2), which we did
+not trace to a module. The check was run alone on the synthesized netlist, with
+``files.odb`` pointed at ``build/flow/1_synth.odb`` in a scratch
+configuration, since no layout of this RTL exists yet:
+
+.. code-block:: text
+
+   PASS  rtl          7 of 7 items passed, 370 s
+           note: not a full proof: 3 of 20732 compare points rest on 20000
+           random cycles (regularized_inverse.square_rows[34],
+           regularized_inverse.square_rows[35], regularized_inverse.square_rows[68])
+
+On the same commit the unit testbenches pass, and the sign-off run
+``function`` passes the bench, coverage (1,406 of 1,422 lines and 525 of
+531 branches) and mutants (29 of 30 over all modules, with the known
+``window_length[11]`` survivor, and 20 of 20 in control logic). The
+four-state simulation passes on the synthesized netlist. Gate-level
+simulation was not run.
+
+The final netlist has not been checked, so the ``rtl`` row of
+``signoff/pending`` stands until the layout is rebuilt from this RTL. The
+three ``square_rows`` points rest on random runs only. Registers that are
+constant 0 (``rows[3][1:0]`` of ``compounder``, for example) are still in
+the RTL. The check passes on them, and we left them as they are.
