@@ -246,7 +246,68 @@ block's, so the chip must budget the sum.
 Bump map
 ~~~~~~~~
 
-The bumps that feed the block's M9 straps are given in this subsection.
+The chip feeds the block through 32 bumps on its M9 straps, 16 for each
+rail. They stand in four rows 50 um apart and eight columns 25 um apart, and
+VDD and VSS alternate along every row and every column, so a rail's bumps are
+50 um apart along a row. Each bump has a square pad of 16 um. The block's M9
+straps alternate between VDD and VSS every 4.167 um, so each pad covers four
+straps, and it must be joined to the two of its own rail.
+
+The bump centres are given from the die's lower left corner, in um, with
+north at the top. Every pad lies wholly inside the 202.392 by 184.41 um die.
+
+.. list-table::
+   :header-rows: 1
+
+   * - y (um)
+     - 12.33
+     - 37.33
+     - 62.33
+     - 87.33
+     - 112.33
+     - 137.33
+     - 162.33
+     - 187.33
+   * - 167.2
+     - VSS
+     - VDD
+     - VSS
+     - VDD
+     - VSS
+     - VDD
+     - VSS
+     - VDD
+   * - 117.2
+     - VDD
+     - VSS
+     - VDD
+     - VSS
+     - VDD
+     - VSS
+     - VDD
+     - VSS
+   * - 67.2
+     - VSS
+     - VDD
+     - VSS
+     - VDD
+     - VSS
+     - VDD
+     - VSS
+     - VDD
+   * - 17.2
+     - VDD
+     - VSS
+     - VDD
+     - VSS
+     - VDD
+     - VSS
+     - VDD
+     - VSS
+
+Sign-off feeds each rail at points along its own straps under each pad
+(``scripts/power_sources.py`` writes them), so moving a bump, or changing the
+pad size, changes the block's IR drop.
 
 Timing
 ------

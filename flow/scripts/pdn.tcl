@@ -21,14 +21,17 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # joins only the next, so no via stack needs an intermediate pad: a stack from M5 to M8
 # left 1.6 um M6 pads, which break M6's 640 nm maximum width. The M6 to M7 and M8 to M9
 # via arrays take cut pitches that keep their cuts 45 nm and more apart.
+# M8 and M9 carry no signals, so their straps alternate every 4.167 um. With the bump map
+# of the integration notes, every 16 um pad then covers two M9 and two M8 straps of its own
+# rail. Moving these straps moves the feed points too (scripts/power_sources.py).
 define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 6.206 -pitch 13.5 -offset 2.0
-add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 9.2 -pitch 27.0 -offset 3.55
-add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 10.9 -pitch 25.0 -offset 5.0
+add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 2.567 -pitch 8.334 -offset 1.537
+add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 2.567 -pitch 8.334 -offset 5.0
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
