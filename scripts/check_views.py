@@ -19,6 +19,8 @@ import re
 import subprocess
 import sys
 
+from checks import Checker
+
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 CORNERS = (("ss", "slow"), ("ff", "fast"))
 
@@ -32,16 +34,6 @@ TOLERANCE_SHARE = 0.01
 SPEC_LOAD_FF = 5.0
 
 TIMING_TIMEOUT_S = 3600
-
-
-class Checker:
-    def __init__(self):
-        self.failures = 0
-
-    def result(self, name, passed, detail):
-        print(f"{'PASS' if passed else 'FAIL'} {name}: {detail}")
-        if not passed:
-            self.failures += 1
 
 
 def tolerance(reference):
@@ -517,8 +509,7 @@ def main():
     except (RuntimeError, OSError, ImportError, subprocess.TimeoutExpired, ValueError, IndexError, KeyError) as error:
         checker.result("views", False, f"could not complete: {error}")
 
-    print(f"check_views: {checker.failures} failed")
-    sys.exit(1 if checker.failures else 0)
+    checker.finish("check_views")
 
 
 if __name__ == "__main__":

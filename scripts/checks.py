@@ -3,8 +3,6 @@
 import os
 import sys
 
-import odb
-
 
 class Checker:
     def __init__(self):
@@ -21,6 +19,8 @@ class Checker:
 
 
 def load(path):
+    import odb
+
     if not os.path.isfile(path):
         raise RuntimeError(f"{path} does not exist")
     db = odb.dbDatabase.create()
