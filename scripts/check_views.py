@@ -17,7 +17,6 @@ import argparse
 import os
 import re
 import subprocess
-import sys
 
 from checks import Checker
 
