@@ -92,11 +92,11 @@ puts "Scan: $total flops behind [array size gate_flops] clock gates and roots"
 
 # Order of the gates
 # Until the tree is built, the gate is the best guess at a flop's leaf, so each gate's
-# flops follow one another and a shift path rarely joins two branches. Gated branches
-# arrive up to 60 ps before the free root's, so on each clock the root's flops come
-# first: the one shift path from root to gate then launches late and captures early.
-# The other gates follow along the curve by their centre, and each gate's flops run
-# from the end nearer the last flop placed.
+# flops follow one another and a shift path seldom joins two branches. Which branch is
+# early is only known once the tree is built (the gates' mean arrivals spread over
+# 100 ps at the slow corner), so the gates simply follow the curve by their centre,
+# after the root's flops on each clock. Each gate's flops run from the end nearer the
+# last flop placed.
 set groups {}
 foreach group [array names gate_flops] {
   set gate_flops($group) [lsort -integer -index 0 $gate_flops($group)]
