@@ -253,8 +253,10 @@ VDD and VSS alternate along every row and every column, so a rail's bumps are
 straps alternate between VDD and VSS every 4.167 um, so each pad covers four
 straps, and it must be joined to the two of its own rail.
 
-The bump centres are given from the die's lower left corner, in um, with
-north at the top. Every pad lies wholly inside the 202.392 by 184.41 um die.
+The table gives the rail of each bump by its centre, in um from the die's
+lower left corner: the first column holds each row's y, and the header each
+column's x. North is at the top. Every pad lies wholly inside the 202.392 by
+184.41 um die.
 
 .. list-table::
    :header-rows: 1
