@@ -160,8 +160,10 @@ Checks
   via masters' own cells: 28 of V6.M7.AUX.2 and 147 of V7.M8.AUX.2, rules
   that sign-off counts as stock for the platform's via arrays. The new M8,
   M9 and V8 shapes added none.
-- ``scripts/check_floorplan.py`` passes on the placed database with the new
-  grid (supply on M1 to M9, pins on M9).
+- On the placed database with the new grid, sign-off's ``grid`` and
+  ``macros`` checks pass (run ``grid_g1``: 7 and 15 items, every pin and
+  shape of both nets connected, every SRAM supply pin on the grid), and so
+  does ``scripts/check_floorplan.py`` (supply on M1 to M9, pins on M9).
 
 Not run: sign-off's ``ir`` on a routed database with this grid (the next
 full run gives it), the deck on M1 to M5 and on a whole layout with this
