@@ -166,7 +166,8 @@ Checks
   does ``scripts/check_floorplan.py`` (supply on M1 to M9, pins on M9).
 
 Not run: sign-off's ``ir`` on a routed database with this grid (the next
-full run gives it), the deck on M1 to M5 and on a whole layout with this
-grid, LVS, routing and timing. The grid adds no shape on M1 to M6, and on M7
+full run gives it), the deck on M1 to M5 (a run on all layers of the grid
+alone was stopped after 38 minutes without a result) and on a whole layout
+with this grid, LVS, routing and timing. The grid adds no shape on M1 to M6, and on M7
 only V7 cuts inside the existing straps, so routing resources are
 unchanged.
