@@ -240,8 +240,11 @@ slack_summary "Before repair"
 # another 4 ps from global route to extraction. Hold gets a 10 ps margin over the SDC's
 # uncertainty, since routing moves the arrivals.
 repair_design
+set port_buffers [port_buffer_cells]
+set_dont_touch $port_buffers
 repair_timing -setup -setup_margin 20 -repair_tns 100 -verbose
 repair_hold 10
+unset_dont_touch $port_buffers
 buffer_bare_ports "After repair"
 detailed_placement
 global_connect

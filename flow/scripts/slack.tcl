@@ -45,3 +45,19 @@ proc buffer_bare_ports {label} {
   }
   puts "$label: [llength $bare] ports had lost their buffer and got a new one"
 }
+
+# Port buffers, held out of timing repair
+# In run D1 the repair after the tree took the buffers off 197 ports, and they went back
+# unrepaired. Holding them as they are lets the repair size and buffer around them.
+proc port_buffer_cells {} {
+  set cells {}
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} continue
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[regexp {^BUF} [[$inst getMaster] getName]]} { lappend cells [get_cells [$inst getName]] }
+    }
+  }
+  return $cells
+}
