@@ -12,8 +12,10 @@ proc slack_summary {label} {
   report_worst_slack -min -digits 1
 }
 
-# Ports that meet logic directly: an input whose net reaches a cell other than a buffer or
-# inverter, or an output driven by one. Tie cells on constant outputs count as buffered.
+# Ports that meet logic directly: an input whose net reaches a cell other than a buffer,
+# delay cell or inverter, or an output driven by one. Tie cells on constant outputs count
+# as buffered. Run D1 counted a hold repair's delay cell as logic, and each repair then put
+# one more buffer in front of it, up to three on coef_in_tdata[18].
 proc bare_ports {} {
   set bare {}
   foreach bterm [[ord::get_db_block] getBTerms] {
@@ -23,7 +25,7 @@ proc bare_ports {} {
     foreach iterm [$net getITerms] {
       set master [[[$iterm getInst] getMaster] getName]
       set facing [expr {$direction eq "INPUT" ? [$iterm isInputSignal] : [$iterm isOutputSignal]}]
-      if {$facing && ![regexp {^(BUF|INV|TIE)} $master]} {
+      if {$facing && ![regexp {^(BUF|HB|INV|TIE)} $master]} {
         lappend bare $bterm
         break
       }
