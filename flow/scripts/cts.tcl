@@ -243,8 +243,8 @@ repair_design
 set port_buffers [port_buffer_cells]
 set_dont_touch $port_buffers
 repair_timing -setup -setup_margin 20 -repair_tns 100 -verbose
-repair_hold 10
 unset_dont_touch $port_buffers
+repair_hold 10
 buffer_bare_ports "After repair"
 detailed_placement
 global_connect

@@ -35,8 +35,8 @@ global_route -start_incremental
 set port_buffers [port_buffer_cells]
 set_dont_touch $port_buffers
 repair_timing -setup -setup_margin 10 -repair_tns 100 -verbose
-repair_hold 5
 unset_dont_touch $port_buffers
+repair_hold 5
 buffer_bare_ports "After repair"
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/congestion_repair_timing.rpt

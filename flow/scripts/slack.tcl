@@ -48,9 +48,11 @@ proc buffer_bare_ports {label} {
   puts "$label: [llength $bare] ports had lost their buffer and got a new one"
 }
 
-# Port buffers, held out of timing repair
+# Port buffers, held out of setup repair
 # In run D1 the repair after the tree took the buffers off 197 ports, and they went back
-# unrepaired. Holding them as they are lets the repair size and buffer around them.
+# unrepaired. Holding them as they are lets the repair size and buffer around them. Hold
+# repair must not see them held: it then tries to buffer the port net with no load left
+# and stops (RSZ-3009 on probe_tlast in run D2).
 proc port_buffer_cells {} {
   set cells {}
   foreach bterm [[ord::get_db_block] getBTerms] {
