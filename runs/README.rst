@@ -225,6 +225,24 @@ named). "Not recorded" means that the run's record gives no figure.
      - 0 router violations, 0 antenna; sign-off ``drc`` passed, marker count not recorded
      - 8,869.64 (sign-off run ``full`` of C3, 82e3751)
      - ``c3_routed_signoff.rst``
+   * - H1
+     - 8115e2f's global placement, scan order by clock gate (ecd078e)
+     - clock tree and repair
+     - -27.7 (placement parasitics)
+     - +8.3 (placement parasitics)
+     - not run
+     - not run
+     - 62,999
+     - ``scan_order.rst``
+   * - H2
+     - as H1, HB cells for hold repair (cf299a6)
+     - global routing
+     - +0.1 (global route)
+     - +5.0 (global route)
+     - 0
+     - not run
+     - 61,205
+     - ``scan_order.rst``
 
 Sign-off runs
 -------------
