@@ -243,6 +243,15 @@ named). "Not recorded" means that the run's record gives no figure.
      - not run
      - 61,205
      - ``scan_order.rst``
+   * - H3
+     - as H2, delay buffers ahead of early clock gates (not committed)
+     - clock tree and repair
+     - +0.1 (placement parasitics)
+     - +7.0 (placement parasitics)
+     - not run
+     - not run
+     - 61,152
+     - ``scan_order.rst``
 
 Sign-off runs
 -------------

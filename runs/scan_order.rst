@@ -1,4 +1,4 @@
-Scan order by clock gate, and delay cells for hold (runs H1 and H2)
+Scan order by clock gate, and delay cells for hold (runs H1 to H3)
 ===================================================================
 
 The clock-tree stage of run C3 added 5,011 hold buffers, about 7.7% of the
@@ -41,10 +41,11 @@ stitch, clock-tree and global-route stages; its stage hashes match the
 commit's scripts. H1 and H2 share one stitch run with the script of commit
 ecd078e (comments aside), and ran the clock-tree stage with the command line
 of ``flow/flow.mk`` at 4 threads, H1 with ecd078e and H2 with cf299a6 (HB
-cells). H2 also ran the global-route stage with cf299a6. Slack is from the stage logs, with placement or
-global-route parasitics, at both corners on ``flow.sdc``. Hold cells are
-counted in the databases (instances named ``hold*``), and a cell is taken
-to be on a shift path when its output reaches a scan flop's SI pin.
+cells). H2 also ran the global-route stage with cf299a6. Slack is from the
+stage logs, with placement or global-route parasitics, at both corners on
+``flow.sdc``. Hold cells are counted in the databases (instances named
+``hold*``), and a cell is taken to be on a shift path when its output
+reaches a scan flop's SI pin.
 
 .. list-table::
    :header-rows: 1
@@ -105,17 +106,25 @@ to be on a shift path when its output reaches a scan flop's SI pin.
      - -1.9, +5.2 ps
      - not run
      - +0.1, +5.0 ps
-   * - Cells after global-route repair
-     - 65,040
+   * - Hold cells after global-route repair
+     - 5,042 (367.6 um2)
      - not run
-     - 61,205
+     - 1,196 (122.0 um2)
+   * - Cells and cell area after global-route repair
+     - 65,040, 8,869.6 um2
+     - not run
+     - 61,205, 8,626.7 um2
+   * - Inputs whose first cell is no buffer, after global route
+     - 7
+     - not run
+     - 10
    * - Global-route demand, M2 to M7
      - 626,098
      - not run
      - 632,524 (+1.0%)
 
 The gate order alone removed 95% of the hold cells on shift paths. The
-remaining 88 serve the 144 hops between two gates, of which 18 capture more
+88 left in H2 serve the 144 hops between two gates, of which 18 capture more
 than 10 ps later than they launch at the fast corner. The HB cells then cut
 the count by a further 61%, since one HB4xp67 does the work of two to three
 BUFx2. H2's stage log reads::
@@ -127,10 +136,47 @@ RSZ-0032 counts insertions, and the database holds 1,187 new ``hold*``
 instances. The cell count in the table is the database's.
 
 Setup after the tree stage was 10.7 ps worse in H1 than in H0 at the same
-endpoint. Its shift wire is twice as long, which loads the flops' QN pins
-more, and H1's setup repair found 264 violating endpoints before it against
+endpoint, likely because its shift wire is twice as long and loads the
+flops' QN pins more. H1's setup repair found 264 violating endpoints before it against
 H0's 226. With the HB cells (H2), setup was met after both repairs. Whether
 that margin survives detailed routing is not known.
+
+Hold repair now puts an HB cell first on many inputs. Sign-off takes it as
+the port's buffer, since its Liberty function is a buffer, and the ECO
+stage's search for bare inputs now counts it too (commit 63897a0). Still,
+H2 leaves 10 inputs whose first cell is logic (``coef_out_tready``,
+``csr_wstrb[3]``, ``scan_in[5]`` and ``scan_in[9]`` are new, ``scan_in[3]``
+is gone), against H0's 7. They fall under the open ``electrical`` item,
+which waits for the ECO's reroute or for port buffers at placement.
+
+Gated branches in the tree
+--------------------------
+
+The spread between gated branches was looked at too, on H2's tree. The
+40 gates whose registers arrive latest (420 ps and more at the slow corner,
+1,530 flops) have their ICG clock pins six or seven buffers down the root
+tree, at about 370 ps, while the earliest have them at 245 to 300 ps. Below
+the gate every branch has two or three levels. Three trials were made,
+none of them committed:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Trial
+     - Result
+   * - ``clock_tree_synthesis -balance_levels``
+     - ``CTS-0132 -balance_levels is obsolete``; the tree came out as in H1, and the run was stopped
+   * - Each late gate's clock pin moved to the input net of its driving tree buffer, one level for each 20 ps (on H2's tree, no repair)
+     - 56 moves; the gates' means then spread from 344 to 480 ps, wider than before, because the moved pins load long wires
+   * - Run H3: each gate more than 20 ps ahead of the register mean gets that many BUFx4 ahead of its clock pin (H1's stitch, HB cells)
+     - 20 buffers at 16 gates; 1,149 hold cells (117.2 um2) against H2's 1,187 (121.1 um2); cell area 8,619.8 um2 against 8,621.6; setup +0.1 ps and hold +7.0 ps after repair, as in H2
+
+H3 gains 1.8 um2, which does not pay for another block in the tree stage.
+Of H2's 1,187 hold cells only 22 feed a flop of the late gates directly,
+and 775 feed logic or an SRAM, whose launching branches were not traced.
+Moving the late gates'
+clock pins up needs a buffer beside each gate fed from a net higher in the
+tree, as is done for the SRAMs, and has not been tried.
 
 Not run
 -------
@@ -138,8 +184,9 @@ Not run
 Detailed routing, the ECO, extraction and sign-off were not run on H1 or
 H2, so no figure here is extracted. The HB cells had not been placed in
 this design before; pin access in the global-route stage reported nothing
-about them, but the detailed router has not seen them. The scan shift
-simulation (``tests/scanshift``) was not run on these databases.
-``scripts/check_chains.py`` passed on H2's clock-tree database (12 chains
-of 552 to 553 flops, ratio 1.002, one lockup latch), and
-``scripts/check_slvt.py`` passed on the same database (8.12%).
+about them, but the detailed router has not seen them.
+
+On H2's clock-tree database the scan shift simulation
+(``tests/scanshift/run.sh``) passed, every chain shifting its pattern, and
+so did ``scripts/check_chains.py`` (12 chains of 552 to 553 flops, ratio
+1.002, one lockup latch) and ``scripts/check_slvt.py`` (8.12%).
