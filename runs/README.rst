@@ -229,28 +229,31 @@ named). "Not recorded" means that the run's record gives no figure.
      - 8115e2f's global placement, scan order by clock gate (ecd078e)
      - clock tree and repair
      - -27.7 (placement parasitics)
+     - not recorded
      - +8.3 (placement parasitics)
      - not run
      - not run
-     - 62,999
+     - not recorded (62,999 cells)
      - ``scan_order.rst``
    * - H2
      - as H1, HB cells for hold repair (cf299a6)
      - global routing
      - +0.1 (global route)
+     - not recorded
      - +5.0 (global route)
      - 0
      - not run
-     - 61,205
+     - 8,626.7 (global route, 61,205 cells)
      - ``scan_order.rst``
    * - H3
      - as H2, delay buffers ahead of early clock gates (not committed)
      - clock tree and repair
      - +0.1 (placement parasitics)
+     - not recorded
      - +7.0 (placement parasitics)
      - not run
      - not run
-     - 61,152
+     - not recorded (61,152 cells)
      - ``scan_order.rst``
 
 Sign-off runs
