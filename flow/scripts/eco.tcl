@@ -171,7 +171,7 @@ if {[sta::worst_slack_cmd max] < 0} {
 # Hold: buffers, repaired on the extracted parasitics of the routed nets (22 buffers for
 # 27 endpoints on B2's database)
 if {[sta::worst_slack_cmd min] < $::eco_hold_margin} {
-  repair_timing -hold -hold_margin $::eco_hold_margin -verbose
+  repair_hold $::eco_hold_margin
 }
 
 set split 0
