@@ -81,14 +81,16 @@ fourstate: synth
 own-checks: final
 	bash scripts/own_checks.sh $(FLOW_DIR)
 
-# Everything from the RTL to GDS and the views, then sign-off and the project's own checks.
+# Everything from the RTL to GDS and the views, then sign-off and the project's own checks,
+# side by side, each to its own log.
 # SIGNOFF_RECORD = --record adds the run's figures to runs/signoff.csv.
 SIGNOFF_RECORD ?=
 signoff: layout views
 	@mkdir -p $(BUILD)/logs; status=0; \
+	bash scripts/own_checks.sh $(FLOW_DIR) > $(BUILD)/logs/own_checks.log 2>&1 & own=$$!; \
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_THREADS) --out $(BUILD)/signoff/full $(SIGNOFF_RECORD) \
 	  2>&1 | tee $(BUILD)/logs/signoff.log; test $${PIPESTATUS[0]} -eq 0 || status=1; \
-	bash scripts/own_checks.sh $(FLOW_DIR) 2>&1 | tee $(BUILD)/logs/own_checks.log; test $${PIPESTATUS[0]} -eq 0 || status=1; \
+	wait $$own || status=1; cat $(BUILD)/logs/own_checks.log; \
 	echo; grep "^SIGNOFF" $(BUILD)/logs/signoff.log | tail -1; grep "^own checks" $(BUILD)/logs/own_checks.log; \
 	if [ $$status -eq 0 ]; then echo "make signoff: PASS"; else echo "make signoff: FAIL"; fi; \
 	exit $$status
