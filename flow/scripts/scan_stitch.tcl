@@ -256,6 +256,22 @@ puts "Scan: $lockups lockup latches"
 read_constraints $::env(FLOW_SDC)
 estimate_parasitics -placement
 
+# Tie cells
+# Synthesis gives a group of constant bits one tie cell. In run D3 one TIELO drove five
+# loads over 180 um, and two of them saw 0.337 ns of slew against the limit of 0.32 ns.
+# Each load gets a tie cell of its own beside it.
+set tie_ports {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {![string match TIE* [$master getName]]} continue
+  foreach mterm [$master getMTerms] {
+    if {[$mterm getIoType] eq "OUTPUT"} { dict set tie_ports "[$master getName]/[$mterm getName]" 1 }
+  }
+}
+foreach port [dict keys $tie_ports] {
+  repair_tie_fanout -separation 1 $port
+}
+
 # Port buffers
 # Every port gets a buffer now, while new cells are still cheap to place and route. In run
 # C3 seven inputs reached logic directly, and one of them (scan_in[5]) missed hold at an
