@@ -239,7 +239,7 @@ slack_summary "Before repair"
 # Setup is repaired to 20 ps. Run C3 lost 15 ps from here to global route's repair and
 # another 4 ps from global route to extraction. Hold gets a 10 ps margin over the SDC's
 # uncertainty, since routing moves the arrivals.
-repair_design
+repair_design -slew_margin 10 -cap_margin 10
 set port_buffers [port_buffer_cells]
 set_dont_touch $port_buffers
 repair_timing -setup -setup_margin 20 -repair_tns 100 -verbose

@@ -26,7 +26,10 @@ slack_summary "After global route"
 # moves. Setup is repaired to 10 ps, since run C3 lost 3.9 ps from here to the extracted
 # routed database, and the ECO's threshold swaps should find margin left.
 global_route -start_incremental
-repair_design
+# Slew and capacitance are repaired 10% inside their limits. In run D3 the extracted
+# slew of one BUFx10 net with 62 loads (net4479) came out up to 0.330 ns at FF, against
+# the limit of 0.32 ns, on 11 pins.
+repair_design -slew_margin 10 -cap_margin 10
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/congestion_repair_design.rpt
 
