@@ -255,6 +255,36 @@ named). "Not recorded" means that the run's record gives no figure.
      - not run
      - not recorded (61,152 cells)
      - ``scan_order.rst``
+   * - D1
+     - clean clone of 1d24f12 (RTL ad37c7b, scan order, HB cells, new grid, port buffers)
+     - global routing; stopped at the start of detailed routing
+     - -30.8 (global route)
+     - -185.1 (global route)
+     - +5.4 (global route)
+     - 0
+     - not run
+     - not recorded
+     - ``d1_d3_closure.rst``
+   * - D2
+     - D1's stages to global placement, e298864
+     - clock tree, stopped (RSZ-3009)
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not recorded
+     - ``d1_d3_closure.rst``
+   * - D3
+     - D1's stages to global placement, 1084f52 from stitching
+     - ``make signoff`` to the views; sign-off run ``d3`` and own checks by hand beside the views
+     - +11.8 (sign-off, after ECO)
+     - 0 (sign-off, after ECO)
+     - +1.6 (sign-off, after ECO, func at FF)
+     - 0
+     - 0 router violations, 0 antenna; sign-off ``drc`` passed, 0 violations
+     - 8,576.07 (sign-off run ``d3``)
+     - ``d1_d3_closure.rst``
 
 Sign-off runs
 -------------
@@ -298,3 +328,11 @@ Sign-off runs
      - 0161bee, on B2's routed database, final stage by hand, no ECO
      - every check, ``--record``
      - failed: 14 passed; nine checks failed only on pending rows that they had outgrown; open: slack, clocks, electrical, ir, rtl (``c3_routed_signoff.rst``)
+   * - ``full``
+     - 7ef9b96, on C3's final database
+     - every check, ``--record``
+     - failed: 23 passed; ``clocks`` failed only on a pending row it had outgrown; open: slack, electrical, ir, rtl (``c3_routed_signoff.rst``)
+   * - ``d3``
+     - 1084f52, on D3's final database
+     - every check, ``--record``
+     - failed: 26 passed; failed: electrical (slew on two nets) (``d1_d3_closure.rst``)
