@@ -250,12 +250,6 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
 }
 puts "Scan: $lockups lockup latches"
 
-# Electrical repair
-# scan_en now reaches every scan flop. It is buffered here under the flow's constraints,
-# where it is free, since as one net its slew reached the macro enables that it gates.
-read_constraints $::env(FLOW_SDC)
-estimate_parasitics -placement
-
 # Tie cells
 # Synthesis gives a group of constant bits one tie cell. In run D3 one TIELO drove five
 # loads over 180 um, and two of them saw 0.337 ns of slew against the limit of 0.32 ns.
@@ -271,6 +265,12 @@ foreach inst [$block getInsts] {
 foreach port [dict keys $tie_ports] {
   repair_tie_fanout -separation 1 $port
 }
+
+# Electrical repair
+# scan_en now reaches every scan flop. It is buffered here under the flow's constraints,
+# where it is free, since as one net its slew reached the macro enables that it gates.
+read_constraints $::env(FLOW_SDC)
+estimate_parasitics -placement
 
 # Port buffers
 # Every port gets a buffer now, while new cells are still cheap to place and route. In run
