@@ -184,3 +184,34 @@ four-state and reciprocal latency pass. Two fail, and stand in
 The ECO stage with new cells (``ECO_REROUTE=1``) was not tried on D3: the
 routed database was ready only when sign-off had to start, and a second
 detailed route beside sign-off risked the memory of both.
+
+ECO trial E1 on D3's routed database
+------------------------------------
+
+The first of the single-edit trials that the ECO's failure in C3 calls for
+ran on a copy of D3's ``8_route.odb`` at 4 threads, with a script of the
+ECO's own steps kept outside the repository: cells locked, fill removed,
+``global_route -start_incremental``, one ``insert_buffer`` on a two-load net
+(``_000001_``), ``detailed_placement``, ``-end_incremental``, the changed
+nets' wires destroyed, fill placed again, ``detailed_route`` for one pass.
+
+Its first try stopped in legalisation::
+
+    [INFO DPL-0035]  eco_trial_6792
+    [ERROR DPL-0036] Detailed placement failed.
+
+``remove_fillers`` takes out the filler cells but leaves the 58,229 decap
+cells that ``detail_route.tcl`` placed with them, and these fill every gap
+within the legaliser's reach when the old cells are locked. The ECO stage of
+C3 locked only the cells it had before the repair, so this does not by
+itself explain its 700,526 violations, but it shows that the stage's
+legalisation has no room of its own.
+
+With the decap cells removed too (and placed again with the fill), the
+buffer moved 0.4 um, the resizer had already dropped the net's wire (the
+script found none left to destroy), and the router stood at 0 violations at
+20% of its first pass and 246 at 30%, the same as the router alone on an
+unchanged database in C3 (244 and 250). One new cell therefore reroutes
+like no edit. The trial was stopped there for the landing; the next trials
+are a resizer swap, a removed wire, and C3's whole ECO with the decap cells
+removed.
