@@ -86,8 +86,10 @@ Open, and listed in `signoff/pending` (`runs/d1_d3_closure.rst`):
 - The ECO stage can't yet add cells on the routed database: in C3 the
   detailed route after its edits met 700,526 violations at 30% of the first
   pass, against about 250 with no edit, and the cause is not found. The ECO
-  therefore makes threshold swaps only (two in D3). The diagnosis by single
-  edits was not run in D3.
+  therefore makes threshold swaps only (two in D3). The first single-edit
+  trial, one buffer on D3's routed database, reroutes like no edit (246
+  violations at 30%) once the decap cells leave with the fill; the rest of
+  the diagnosis is open (`runs/d1_d3_closure.rst`).
 - One drawn mutant survives (`window_length[11]` in the noise count), which
   no input can show (`doc/verification.rst`).
 - From a random start the accumulator's port-ownership assertions can fire
