@@ -30,6 +30,11 @@ TOLERANCE_SHARE = 0.01
 # The output tables are judged at their smallest load. The model leaves out the resistance
 # of the wire between an output's driver and its pin, which grows with the load, so the
 # difference at the specification's 5 fF is printed as a figure only.
+# write_timing_model gives each output the capacitance of its port wire as pin
+# capacitance, and OpenSTA adds a driver pin's capacitance to the load of its net
+# (report_dcalc on the model in a one-instance netlist, run D3's SS view: 1.44 fF set,
+# 2.87 fF indexed). The tables are therefore read at the load plus that capacitance, as a
+# chip's timing reads them.
 SPEC_LOAD_FF = 5.0
 
 TIMING_TIMEOUT_S = 3600
@@ -100,6 +105,7 @@ def read_liberty(path, cell_name):
         raise RuntimeError(f"{path}: expected one cell {cell_name}, found {len(cells)}")
 
     pins = {}
+    capacitance = {}
     arcs = []
     groups = list(cells[0]["groups"])
     while groups:
@@ -111,6 +117,7 @@ def read_liberty(path, cell_name):
             continue
         pin = group["arguments"][0]
         pins[pin] = group["attributes"].get("direction", "")
+        capacitance[pin] = float(group["attributes"].get("capacitance", "0"))
         for timing in group["groups"]:
             if timing["name"] != "timing":
                 continue
@@ -121,20 +128,28 @@ def read_liberty(path, cell_name):
                 values = numbers(table["attributes"].get("values", []))
                 index = numbers(table["attributes"].get("index_1", []))
                 tables[table["name"]] = (index, values)
-            arcs.append({"pin": pin, "kind": kind, "related": related, "tables": tables})
+            arcs.append({"pin": pin, "kind": kind, "related": related, "tables": tables,
+                         "capacitance": capacitance[pin]})
     return pins, arcs
 
 
 def table_value(tables, name, load):
+    """The table's value at a load, linear between its points and beyond its ends, as OpenSTA
+    reads a one-dimensional table."""
     if name not in tables:
         raise RuntimeError(f"no {name} table")
     index, values = tables[name]
     if not index:
         return values[0]
-    for position, point in enumerate(index):
-        if abs(point - load) < 1e-6:
-            return values[position]
-    raise RuntimeError(f"{name} has no entry at {load} fF")
+    if len(index) != len(values):
+        raise RuntimeError(f"{name}: {len(index)} index points for {len(values)} values")
+    if len(index) == 1:
+        return values[0]
+    upper = next((position for position, point in enumerate(index) if point >= load), len(index) - 1)
+    upper = min(max(upper, 1), len(index) - 1)
+    low, high = index[upper - 1], index[upper]
+    share = (load - low) / (high - low)
+    return values[upper - 1] + share * (values[upper] - values[upper - 1])
 
 
 # LEF
@@ -411,7 +426,7 @@ def check_timing(checker, corner, arcs, found, missing, timed, load, spec_load):
                 key = ("output", arc["pin"], arc["related"], edge, load)
                 if key not in found:
                     continue
-                model = table_value(tables, f"cell_{edge}", load)
+                model = table_value(tables, f"cell_{edge}", load + arc["capacitance"])
                 late, early = found[key]
                 compared["output"][0] += 1
                 compared["output"][2] = max(compared["output"][2], abs(model - late))
@@ -421,7 +436,7 @@ def check_timing(checker, corner, arcs, found, missing, timed, load, spec_load):
                 spec_key = ("output", arc["pin"], arc["related"], edge, spec_load)
                 if spec_key not in found:
                     continue
-                model = table_value(tables, f"cell_{edge}", spec_load)
+                model = table_value(tables, f"cell_{edge}", spec_load + arc["capacitance"])
                 late, early = found[spec_key]
                 if late - model > wire_optimism[0]:
                     wire_optimism = (late - model, f"{arc['pin']} {edge}, {model:.1f} against {late:.1f} ps")
