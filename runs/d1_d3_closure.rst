@@ -178,40 +178,19 @@ four-state and reciprocal latency pass. Two fail, and stand in
 - ``views``: 50 of 274 clock-to-output arcs of the Liberty are early by up
   to 11.75 ps at SS (``csr_awready``, 459.1 ps against the block's 464.6 ps)
   and 5.1 ps at FF. Setup, hold, insertion, LEF pins and layers agree. The
-  likely cause is the wire from an output's port buffer to its pin, which
-  the timing model leaves out; this was not confirmed.
+  cause was in the check (commit bc94e2b): the model gives each output its
+  port wire's capacitance as pin capacitance, which OpenSTA adds to the
+  load, and the check read the tables without it. Read with it, D3's views
+  pass, 274 of 274 arcs within 0.38 ps.
 
 The ECO stage with new cells (``ECO_REROUTE=1``) was not tried on D3: the
 routed database was ready only when sign-off had to start, and a second
 detailed route beside sign-off risked the memory of both.
 
-ECO trial E1 on D3's routed database
-------------------------------------
+ECO trials on D3's routed database
+----------------------------------
 
-The first of the single-edit trials that the ECO's failure in C3 calls for
-ran on a copy of D3's ``8_route.odb`` at 4 threads, with a script of the
-ECO's own steps kept outside the repository: cells locked, fill removed,
-``global_route -start_incremental``, one ``insert_buffer`` on a two-load net
-(``_000001_``), ``detailed_placement``, ``-end_incremental``, the changed
-nets' wires destroyed, fill placed again, ``detailed_route`` for one pass.
-
-Its first try stopped in legalisation::
-
-    [INFO DPL-0035]  eco_trial_6792
-    [ERROR DPL-0036] Detailed placement failed.
-
-``remove_fillers`` takes out the filler cells but leaves the 58,229 decap
-cells that ``detail_route.tcl`` placed with them, and these fill every gap
-within the legaliser's reach when the old cells are locked. The ECO stage of
-C3 locked only the cells it had before the repair, so this does not by
-itself explain its 700,526 violations, but it shows that the stage's
-legalisation has no room of its own.
-
-With the decap cells removed too (and placed again with the fill), the
-buffer moved 0.4 um, the resizer had already dropped the net's wire (the
-script found none left to destroy), and the router stood at 0 violations at
-20% of its first pass and 246 at 30%, the same as the router alone on an
-unchanged database in C3 (244 and 250). One new cell therefore reroutes
-like no edit. The trial was stopped there for the landing; the next trials
-are a resizer swap, a removed wire, and C3's whole ECO with the decap cells
-removed.
+Trials E1 and E2 are in ``eco_trials.rst``. The first account of E1 here
+put its legalisation failure on ``remove_fillers`` leaving the decap cells;
+that was the trial's own script, which locked the cells before removing the
+fill.
