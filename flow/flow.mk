@@ -158,7 +158,7 @@ VIEWS_SPEF = $(FLOW_DIR)/10_final.spef
 # $(1) view, $(2) output, $(3) more environment
 flow_view = $(call flow_openroad,views.tcl,$(VIEWS_DB),,VIEW_KIND=$(1) VIEW_OUT=$(2) $(3))
 
-.PHONY: views views-files views-lef views-netlist views-liberty views-sdc views-check
+.PHONY: views views-files views-lef views-netlist views-liberty views-sdc views-check views-release
 
 # GDS and the final stage's SPEF. ASAP7 has one set of extraction rules, so the SS and FF
 # files hold the same extraction, named by corner for the chip's timing setup.
@@ -197,3 +197,11 @@ views: views-files views-lef views-netlist views-liberty views-sdc
 views-check: views
 	$(PYTHON_EXE) scripts/check_views.py --views $(VIEWS_DIR) --db $(VIEWS_DB) --spef $(VIEWS_SPEF) \
 	  --threads $(FLOW_THREADS)
+
+# The released LEF and Liberty are committed under views/, and sign-off's [[rebuilt]]
+# entries hold them equal to the ones that make views builds. This copies a build's views
+# there for a release commit.
+VIEWS_RELEASED = peq_solver.lef peq_solver_ss.lib peq_solver_ff.lib
+views-release: views
+	@mkdir -p views
+	for view in $(VIEWS_RELEASED); do cp $(VIEWS_DIR)/$$view views/$$view || exit 1; done
