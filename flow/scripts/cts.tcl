@@ -226,6 +226,92 @@ if {$gap > 10} {
   estimate_parasitics -placement
   puts [format "cfg_clk balance: %d buffers of %.1f ps, gap %.1f ps after" $::balance_buffers $step [balance_gap]]
 }
+
+# SRAM branches
+# An SRAM's clock pin takes 25 fF, and the buffer beside it took 40 to 48 ps from its input
+# to the pin, where the nearest leaf took 30 to 42 ps to its registers; the buffer's input
+# arrived within 5 ps of that leaf's (run D3, extracted, SS). psum0 and psum1, on the latest
+# part of the tree, were clocked 2.7 ps after the latest register. An SRAM may therefore
+# also be fed one level higher: a second buffer, of the same cell as the driver of its
+# parent net and placed beside it, is fed from the net above and drives the SRAM's buffer.
+# This keeps the registers' number of tree levels, with a lighter net than the parent's.
+# Each SRAM keeps the branch whose slow-corner arrival lies nearer the mean arrival of its
+# tree's registers, both measured on the same placement estimate.
+proc sram_arrival {inst} {
+  # Arrivals are searched only on demand.
+  sta::worst_slack_cmd max
+  set pin [sta::find_pin [$inst getName]/clk]
+  set times [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1]
+  if {[dict size $times] != 1 || ![dict exists $times [lindex [dict keys $times] 0] slow]} {
+    error "[$inst getName]/clk: expected one clock with a slow-corner arrival, found {$times}"
+  }
+  set clock [lindex [dict keys $times] 0]
+  return [list $clock [sta::time_sta_ui [dict get $times $clock slow]]]
+}
+
+proc register_range {clock} {
+  lassign [::clock_arrival::measure $clock] name pins means
+  set times {}
+  dict for {pin corners} $pins { lappend times [sta::time_sta_ui [dict get $corners slow]] }
+  return [list [tcl::mathfunc::min {*}$times] [tcl::mathfunc::max {*}$times] [mean_clock_arrival $clock slow]]
+}
+
+proc sram_arrivals {srams} {
+  set found {}
+  set ranges {}
+  foreach sram $srams {
+    set inst [lindex $sram 0]
+    lassign [sram_arrival $inst] clock time
+    if {![dict exists $ranges $clock]} { dict set ranges $clock [register_range $clock] }
+    lassign [dict get $ranges $clock] earliest latest mean
+    dict set found [$inst getName] [list $time $mean]
+    puts [format "  %s at %.1f ps; %s registers %.1f to %.1f ps, mean %.1f ps" \
+      [$inst getName] $time $clock $earliest $latest $mean]
+  }
+  return $found
+}
+
+puts "SRAM branches fed beside the leaf:"
+set one_level [sram_arrivals $srams]
+set feeds {}
+foreach sram $srams {
+  set inst [lindex $sram 0]
+  set name [string map {. _} [$inst getName]]_clk
+  set input [[$block findInst $name] findITerm A]
+  set parent [$input getNet]
+  set driver [[$parent getFirstOutput] getInst]
+  if {![string match BUF* [[$driver getMaster] getName]]} continue
+  set feed [odb::dbInst_create $block [$driver getMaster] ${name}_feed]
+  set feed_net [odb::dbNet_create $block ${name}_feed_net]
+  $feed_net setSigType CLOCK
+  [$feed findITerm A] connect [[$driver findITerm A] getNet]
+  [$feed findITerm Y] connect $feed_net
+  $input disconnect
+  $input connect $feed_net
+  $feed setLocation {*}[$driver getLocation]
+  $feed setPlacementStatus PLACED
+  dict set feeds [$inst getName] [list $feed $feed_net $input $parent]
+}
+estimate_parasitics -placement
+puts "SRAM branches fed one level higher:"
+set two_level [sram_arrivals $srams]
+dict for {sram feed} $feeds {
+  lassign $feed buffer feed_net input parent
+  lassign [dict get $one_level $sram] one mean
+  lassign [dict get $two_level $sram] two
+  if {abs($two - $mean) < abs($one - $mean)} {
+    puts [format "SRAM %s fed one level higher: %.1f ps against %.1f ps, mean %.1f ps" $sram $two $one $mean]
+  } else {
+    $input disconnect
+    $input connect $parent
+    odb::dbInst_destroy $buffer
+    odb::dbNet_destroy $feed_net
+    puts [format "SRAM %s fed beside the leaf: %.1f ps against %.1f ps, mean %.1f ps" $sram $one $two $mean]
+  }
+}
+estimate_parasitics -placement
+puts "SRAM branches as kept:"
+sram_arrivals $srams
 global_connect
 detailed_placement
 
