@@ -285,6 +285,16 @@ named). "Not recorded" means that the run's record gives no figure.
      - 0 router violations, 0 antenna; sign-off ``drc`` passed, 0 violations
      - 8,576.07 (sign-off run ``d3``)
      - ``d1_d3_closure.rst``
+   * - F1
+     - clean clone of fdf02f5, every stage from synthesis
+     - ``make signoff`` complete, no ECO needed
+     - +5.6 (sign-off)
+     - 0 (sign-off)
+     - +2.2 (sign-off, func at FF)
+     - 0
+     - 0 router violations, 0 antenna; sign-off ``drc`` passed, 0 violations
+     - 8,576.83 (sign-off run ``full`` of F1)
+     - ``f1_f2_release.rst``
 
 Sign-off runs
 -------------
@@ -336,3 +346,7 @@ Sign-off runs
      - 1084f52, on D3's final database
      - every check, ``--record``
      - failed: 26 passed; failed: electrical (slew on two nets) (``d1_d3_closure.rst``)
+   * - ``full`` of F1
+     - fdf02f5, on F1's final database, by ``make signoff``
+     - every check, ``--record``
+     - passed: 27 passed; lock not applicable in the clone (``f1_f2_release.rst``)
