@@ -8,12 +8,12 @@ abort and the transfers between the clocks further. Every fix is in the
 specification. The cover column names the test or run that shows each case,
 and its result.
 
-Bench runs (``+test=NAME``) are those of sign-off run ``full`` of run C3
-(commit 7ef9b96), where all eight passed, and the layout figures come from
-the same run and its own checks. With C3's RTL unchanged, the model tests
-(60 of 60) and the unit testbenches (5 of 5) passed again on commit bd24e0b,
-and the bench on commit 56f302e (sign-off's design and bench checks, solve
-interval 16,450 cycles).
+Bench runs (``+test=NAME``) are those of sign-off run ``full`` of run F1
+(commit fdf02f5, RTL frozen at ad37c7b), where all eight passed on the RTL
+and, in sign-off's ``gatesim``, on the synthesized and the final netlists
+from four initial states each. The layout figures come from the same run
+and its own checks. On commit f6f0778, with the same RTL, the model tests
+(60 of 60) and the unit testbenches (5 of 5) passed.
 
 .. list-table::
    :header-rows: 1
@@ -50,7 +50,7 @@ interval 16,450 cycles).
      - The load clears each word it reads, and both banks are swept after a
        core reset.
      - ``cases`` (partial probes): pass; four-state simulation
-       (``tests/fourstate``) on C3's synthesized netlist: pass, with the
+       (``tests/fourstate``) on F1's synthesized netlist: pass, with the
        ports idle after reset only
    * - R5
      - The chip's divider skews ``cfg_clk``, a one-cycle pulse can be lost,
@@ -58,18 +58,16 @@ interval 16,450 cycles).
      - serious
      - Toggles across the clocks, 25 ps of skew in the uncertainty, the
        divider bypassed in shift (integration notes).
-     - sign-off timing of C3 with the 25 ps in the uncertainty: setup
-       +1.1 ps; hold -3.3 ps at one endpoint, from ``scan_in[5]`` (timed on
-       ``core_clk``) into a ``cfg_clk`` scan flop, a crossing in timing terms
-       (listed in ``signoff/pending``); ``resets``: pass; ``shift`` mode with
-       both clocks at 10 ns: met; scan shift simulation with both clock pins
-       on one clock: pass
+     - sign-off timing of F1 with the 25 ps in the uncertainty: setup
+       +5.6 ps, hold +2.2 ps at every corner of both modes; ``resets``: pass;
+       ``shift`` mode with both clocks at 10 ns: met (setup +4.7 ns at SS);
+       scan shift simulation with both clock pins on one clock: pass
    * - R6
      - Queue pointers behind a clock gate stay X after reset, because the
        gate never opens.
      - serious
      - A group with reset values opens its gate during reset.
-     - four-state simulation on C3's synthesized netlist: pass; control
+     - four-state simulation on F1's synthesized netlist: pass; control
        unit test: pass
    * - R7
      - A lost probe holds every later request for ever.
@@ -83,7 +81,7 @@ interval 16,450 cycles).
      - SLVERR for the first two, ``ce_in`` low during shift, defined outcomes
        for the rest.
      - ``registers``, ``sets``, ``coef_reset``: pass; scan shift simulation
-       (``tests/scanshift``) on C3's final netlist: every chain shifts, no
+       (``tests/scanshift``) on F1's final netlist: every chain shifts, no
        SRAM word changed and no SRAM enabled
    * - R9
      - Window over every tap gives 0/0, and lambda = 0 with H = 0 a zero
@@ -101,28 +99,28 @@ interval 16,450 cycles).
      - A 15 um load band keeps 11 um of rows, under the 14 um tap rule.
      - moderate
      - No band, the load bus crosses psum1 on M6, a 65 um butterfly channel.
-     - ``scripts/check_floorplan.py`` on C3: pass; C3's detailed route: 0
+     - ``scripts/check_floorplan.py`` on F1: pass; F1's detailed route: 0
        violations
    * - R12
      - twid rotated puts its M4 rails parallel to the M5 straps and leaves
        4 um gaps.
      - moderate
      - twid unrotated and centred.
-     - ``scripts/check_floorplan.py`` on C3 (twid unrotated): pass;
-       sign-off's grid, macros and drc checks in C3: pass
+     - ``scripts/check_floorplan.py`` on F1 (twid unrotated): pass;
+       sign-off's grid, macros and drc checks in F1: pass
    * - R13
      - At 1.1 W/mm^2 a feed every 100 um fails 3% of drop.
      - moderate
      - Feed points on a 50 um grid, a requirement on the chip.
-     - sign-off's ir check in C3: fails, VDD 3.94% and VSS 5.38% against 3%
-       with feed points on the 50 um grid, so the fix has not held (listed
-       in ``signoff/pending``)
+     - sign-off's ir check in F1: pass, VDD 0.94% and VSS 1.07% against 3%,
+       fed at the bump map of the integration notes (16 bumps a rail on the
+       50 um grid, each modelled as the M9 strap points under its 16 um pad)
    * - R14
      - Butterfly count and scan_out constraints were open.
      - minor
      - The RTL accepts 1 to 4, every port has a delay in both modes.
      - transform unit test at 1, 2 and 4 butterflies: pass;
-       sign-off's constrained and sdc checks in C3: pass
+       sign-off's constrained and sdc checks in F1: pass
    * - S1
      - Aborting a partly summed request leaves its sums in the bank for the
        next modem.

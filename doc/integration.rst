@@ -8,8 +8,8 @@ sign-off to hold: where the block goes, how it is clocked, reset, fed and
 tested, and what its timing models contain. Register and port behaviour is
 in the interface specification.
 
-Measured figures are taken from run D3 (commit 1084f52) and are collected in
-the section `Figures of run D3`_ at the end, so that a later run replaces
+Measured figures are taken from run F1 (commit fdf02f5) and are collected in
+the section `Figures of run F1`_ at the end, so that a later run replaces
 them in one place. Everything else here follows from the specification and
 the scripts.
 
@@ -50,6 +50,10 @@ final database ``build/flow/10_final.odb``.
 checks) holds these views against the routed block. It compares every
 Liberty arc with OpenSTA on the routed database at that corner, within 2 ps
 or 1%, and the LEF's pins, labels, outline and obstructions with the GDS.
+Each output of the models carries its port wire's capacitance as pin
+capacitance (0.11 to 3.37 fF in F1's SS model), which OpenSTA adds to the
+load of the chip's net, so the clock-to-output tables are read at the chip's
+load plus that.
 
 Placement
 ---------
@@ -124,7 +128,7 @@ Each clock has its own tree inside the block. The ``cfg_clk`` tree is much
 smaller, and buffers at its root bring its mean arrival at the registers to
 that of ``core_clk`` at the slow corner, so the chip must deliver the pins
 aligned rather than skewed. The insertion delay of each tree is in
-`Figures of run D3`_, and the Liberty models give its minimum and maximum
+`Figures of run F1`_, and the Liberty models give its minimum and maximum
 for each clock pin at their corner. The block was closed with every input,
 clock pins included, driven by a ``BUFx4_ASAP7_75t_L``, so the chip's clock
 drivers should give edges no slower than that.
@@ -207,7 +211,7 @@ Power
 
 The block has one supply pair, VDD and VSS, at 0.70 V at the typical corner
 and 0.63 V at the slow one. Its supply pins are the M9 straps. Power and
-current in `Figures of run D3`_ are sign-off's figures for the final
+current in `Figures of run F1`_ are sign-off's figures for the final
 netlist on the bench's sustained workload at the typical corner; the
 current per rail is that power divided by 0.70 V.
 
@@ -237,7 +241,7 @@ fakeram models' own power:
 The 16.8 mW of SRAMs makes the block's power, current and IR drop
 estimates.
 
-The IR-drop figures in `Figures of run D3`_ are the block's own static
+The IR-drop figures in `Figures of run F1`_ are the block's own static
 drop, from the M9 feed points listed under ``[power]`` in the sign-off
 configuration, which stand in for the chip's bumps. The specification limits the block to 3% per rail. The chip's own drop,
 from the bumps through its package and grid to those points, adds to the
@@ -392,7 +396,7 @@ register or clock gate after a few gates, none of the port arcs passes
 through an SRAM. The SRAMs do bind inside the block. The fakeram Liberty has
 one typical view, which serves both corners with a 10% derate either way,
 so the slack of every path into or out of an SRAM, and with it the block's
-worst setup and hold in `Figures of run D3`_, is an estimate. So are the
+worst setup and hold in `Figures of run F1`_, is an estimate. So are the
 power, current and IR drop (see `Power`_). The GDS has no layout inside the
 SRAMs, so DRC and LVS do not see them.
 
@@ -403,7 +407,7 @@ Scan is full. Every flop is a scan flop (``SDFH``) on one of 12 chains, each
 chain from ``scan_in[i]`` to ``scan_out[i]`` for i = 0 to 11. The chains
 are stitched after placement along a space-filling curve over the die, in
 slices of equal length, so their lengths differ by at most one flop (see
-`Figures of run D3`_). Within a chain the flops of each clock stay together,
+`Figures of run F1`_). Within a chain the flops of each clock stay together,
 and where a chain changes from one clock to the other a lockup latch
 (``scan_lockup_i``) lies between them. ``SDFH`` has only an inverting
 output, so data is inverted once per flop and a chain of odd length inverts.
@@ -423,35 +427,35 @@ flush and then a random pattern through every chain at the same time, and
 requires each output to be its input delayed by the chain's length and
 inverted by its parity. It also preloads every SRAM and fails if a word
 changes or an SRAM is enabled during shift. Timing in shift is sign-off's
-``shift`` mode. Its result for run D3 is in `Figures of run D3`_.
+``shift`` mode. Its result for run F1 is in `Figures of run F1`_.
 
-Figures of run D3
+Figures of run F1
 -----------------
 
-Run D3 is ``make signoff`` to the views in a clean clone at commit 1084f52,
-with its sign-off run ``d3`` and the own checks. Figures are with extracted
-parasitics.
+Run F1 is ``make signoff`` in a clean clone at commit fdf02f5, every stage
+from synthesis, with its sign-off run ``full`` and the own checks. Figures
+are with extracted parasitics.
 
 .. list-table::
    :header-rows: 1
 
    * - Figure
-     - Run D3
+     - Run F1
      - From
    * - ``core_clk`` insertion delay to the registers, SS
-     - 269.9 to 358.4 ps, mean 313.8 ps
+     - 272.5 to 359.9 ps, mean 315.1 ps
      - own clock check
    * - ``core_clk`` insertion delay to the registers, FF
-     - 163.7 to 223.1 ps, mean 191.7 ps
+     - 165.7 to 224.7 ps, mean 192.4 ps
      - own clock check
    * - ``cfg_clk`` mean insertion delay, SS and FF
-     - 319.4 ps and 196.7 ps
+     - 319.0 ps and 196.4 ps
      - own clock check
    * - Worst setup, every mode and corner
-     - +11.8 ps (``func``, SS)
+     - +5.6 ps (``func``, SS)
      - sign-off
    * - Worst hold, every mode and corner
-     - +1.6 ps (FF)
+     - +2.2 ps (FF)
      - sign-off
    * - Power at TT on the workload, SRAM estimates included
      - 49.1 mW
@@ -463,7 +467,7 @@ parasitics.
      - 6.55 mV (0.94%)
      - sign-off
    * - Static IR drop, VSS
-     - 7.46 mV (1.07%)
+     - 7.47 mV (1.07%)
      - sign-off
    * - Scan chains
      - 12 of 552 or 553 flops, one lockup latch
@@ -472,35 +476,29 @@ parasitics.
      - pass, every chain, no SRAM written or enabled
      - ``tests/scanshift``
    * - Cells placed
-     - 60,975
+     - 60,982
      - sign-off
 
-The views of run D3 were held against the block by
+The views of run F1 were held against the block by
 ``scripts/check_views.py``: setup, hold, clock insertion, LEF pins and
-layers agree, and 50 of 274 clock-to-output arcs are early by up to
-11.75 ps at SS and 5.1 ps at FF.
+layers agree, and every clock-to-output arc is within 0.35 ps at SS and
+0.34 ps at FF at 1.44 fF. At 5.76 fF the model is under the block's own
+arrival by up to 1.1 ps at SS, since it leaves out the resistance of the
+wire from an output's buffer to its pin.
 
 Not signed off
 ~~~~~~~~~~~~~~
 
-Run D3 ends ``SIGNOFF FAIL`` with 26 checks passed. The items below stand in
-``signoff/pending``. The last two rows are the project's own checks:
+Run F1 ends ``SIGNOFF PASS`` at peq_solver. One of the project's own checks
+fails and stands in ``signoff/pending``:
 
 .. list-table::
    :header-rows: 1
 
    * - Item
-     - Figure in run D3
+     - Figure in run F1
      - What it means for the chip
-   * - Slew
-     - two BUFx2 inputs on one tie cell's net at 0.337 ns (SS) and 0.342 ns
-       (FF), eleven loads of one BUFx10 net at up to 0.330 ns (FF), against
-       0.32 ns
-     - none at the ports; the nets are inside the block
    * - SRAM clock arrival
-     - psum0 and psum1 2.7 ps (SS) and 1.6 ps (FF) after the latest
+     - psum0 and psum1 3.3 ps (SS) and 1.2 ps (FF) after the latest
        ``core_clk`` register
      - none at the ports; sign-off's timing includes it
-   * - Liberty clock-to-output
-     - up to 11.75 ps early at SS and 5.1 ps at FF on 50 of 274 arcs
-     - the chip's setup on those outputs must allow the difference
