@@ -340,7 +340,10 @@ Clock trees are built for ``core_clk`` and ``cfg_clk`` after placement,
 from leaf clusters of at most 20 sinks within 40 um. The SRAMs are clocked
 from the register tree, each through a buffer of its own beside its clock
 pin, so that they see the registers' arrival rather than a macro tree of
-their own. A sink more than 30 um from its leaf buffer gets a buffer of its
+their own. That buffer is fed from the net above the SRAM's nearest leaf,
+or one level higher through a second buffer beside that net's driver,
+whichever puts the SRAM's arrival at the slow corner nearer the registers'
+mean arrival. A sink more than 30 um from its leaf buffer gets a buffer of its
 own, shared by such sinks within 40 um of each other. The ``cfg_clk`` tree
 is small (176 sinks in run B1) and came out 138.1 ps ahead of
 ``core_clk``'s mean arrival there, so buffers at its root bring its mean
