@@ -136,6 +136,89 @@ if {$setup_slack < $::eco_setup_margin} {
   repair_timing -setup -sequence vt_swap -setup_margin $::eco_setup_margin -repair_tns 100 -verbose
 }
 
+# Hold: threshold swaps to a slower flavour
+# A hold miss needs delay on its path, and a slower flavour of a cell on it (SLVT to LVT,
+# LVT to RVT) gives some without a new cell or wire. Run F2 met -5.4 ps at FF on an SRAM
+# address input after routing, which the swaps for setup leave alone. For the worst hold
+# endpoint, the logic cell on its data path with the most setup slack at its pins takes the
+# next slower flavour, if that slack is 10 ps over the setup margin; this repeats until hold
+# reaches its margin or no cell on the path qualifies.
+proc slower_master {master_name} {
+  if {![regexp {^(.*)_ASAP7_75t_(SL|L|R)$} $master_name -> base flavour]} { return "" }
+  set next [dict get {SL L L R R ""} $flavour]
+  if {$next eq ""} { return "" }
+  set master [[ord::get_db] findMaster ${base}_ASAP7_75t_$next]
+  return [expr {$master eq "NULL" ? "" : "${base}_ASAP7_75t_$next"}]
+}
+
+proc instance_setup_slack {inst} {
+  set worst ""
+  foreach pin [get_pins -of_objects [get_cells [$inst getName]]] {
+    set slack [get_property $pin slack_max]
+    if {$slack eq "" || $slack eq "INF"} continue
+    if {$worst eq "" || $slack < $worst} { set worst $slack }
+  }
+  return $worst
+}
+
+proc hold_swaps {margin setup_margin limit} {
+  set block [ord::get_db_block]
+  set count 0
+  set tried {}
+  while {$count < $limit} {
+    set ends [find_timing_paths -path_delay min -group_path_count 1 -sort_by_slack]
+    if {![llength $ends]} break
+    set end [lindex $ends 0]
+    set slack [sta::time_sta_ui [$end slack]]
+    if {$slack >= $margin} break
+    set best ""
+    set best_slack ""
+    foreach pin [[$end path] pins] {
+      # Ports have no cell.
+      if {[llength [get_ports -quiet [get_full_name $pin]]]} continue
+      set inst [$block findInst [get_full_name [get_cells -of_objects $pin]]]
+      if {$inst eq "NULL" || [dict exists $tried [$inst getName]]} continue
+      # Registers and clock-tree cells keep their flavour: a slower register changes its own
+      # hold and setup times, and a tree cell the arrival at many registers.
+      if {[[$inst getMaster] isSequential]} continue
+      set on_clock 0
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$net getSigType] eq "CLOCK"} { set on_clock 1 }
+      }
+      if {$on_clock} continue
+      set slower [slower_master [[$inst getMaster] getName]]
+      if {$slower eq ""} continue
+      set setup [instance_setup_slack $inst]
+      if {$setup eq "" || $setup < $setup_margin + 10} continue
+      if {$best eq "" || $setup > $best_slack} {
+        set best $inst
+        set best_slack $setup
+      }
+    }
+    if {$best eq ""} {
+      puts [format "ECO hold: %.1f ps at %s, no cell on the path can take a slower flavour" \
+        $slack [get_full_name [$end pin]]]
+      break
+    }
+    set old [[$best getMaster] getName]
+    set new [slower_master $old]
+    dict set tried [$best getName] 1
+    if {![$best swapMaster [[ord::get_db] findMaster $new]]} {
+      error "swapMaster failed on [$best getName]"
+    }
+    incr count
+    puts [format "ECO hold: %.1f ps at %s; %s from %s to %s (setup slack %.1f ps at its pins)" \
+      $slack [get_full_name [$end pin]] [$best getName] $old $new $best_slack]
+  }
+  return $count
+}
+
+set hold_slack [sta::worst_slack_cmd min]
+if {[sta::time_sta_ui $hold_slack] < $::eco_hold_margin} {
+  puts "ECO hold: [hold_swaps $::eco_hold_margin $::eco_setup_margin 40] threshold swaps"
+}
+
 # Repairs that need new wires
 # Hold buffers, port buffers, tie copies and resized cells need wires, and the detailed
 # route of such a change has not yet worked: in run C3 it met 700,526 violations at 30% of
