@@ -140,9 +140,10 @@ if {$setup_slack < $::eco_setup_margin} {
 # A hold miss needs delay on its path, and a slower flavour of a cell on it (SLVT to LVT,
 # LVT to RVT) gives some without a new cell or wire. Run F2 met -5.4 ps at FF on an SRAM
 # address input after routing, which the swaps for setup leave alone. For the worst hold
-# endpoint, the logic cell on its data path with the most setup slack at its pins takes the
-# next slower flavour, if that slack is 10 ps over the setup margin; this repeats until hold
-# reaches its margin or no cell on the path qualifies.
+# endpoint, the cell on its data path with the most setup slack at its pins takes the next
+# slower flavour, if that slack is 10 ps over the setup margin; this repeats until hold
+# reaches its margin or no cell on the path qualifies. On F2's miss both logic cells were
+# RVT already (HB4xp67 and INVx1), and only the launching register (LVT) was left.
 proc slower_master {master_name} {
   if {![regexp {^(.*)_ASAP7_75t_(SL|L|R)$} $master_name -> base flavour]} { return "" }
   set next [dict get {SL L L R R ""} $flavour]
@@ -155,6 +156,17 @@ proc instance_setup_slack {inst} {
   set worst ""
   foreach pin [get_pins -of_objects [get_cells [$inst getName]]] {
     set slack [get_property $pin slack_max]
+    if {$slack eq "" || $slack eq "INF"} continue
+    if {$worst eq "" || $slack < $worst} { set worst $slack }
+  }
+  return $worst
+}
+
+proc instance_input_hold_slack {inst} {
+  set worst ""
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isInputSignal] || [[$iterm getMTerm] getName] eq "CLK"} continue
+    set slack [get_property [get_pins [$inst getName]/[[$iterm getMTerm] getName]] slack_min]
     if {$slack eq "" || $slack eq "INF"} continue
     if {$worst eq "" || $slack < $worst} { set worst $slack }
   }
@@ -178,19 +190,28 @@ proc hold_swaps {margin setup_margin limit} {
       if {[llength [get_ports -quiet [get_full_name $pin]]]} continue
       set inst [$block findInst [get_full_name [get_cells -of_objects $pin]]]
       if {$inst eq "NULL" || [dict exists $tried [$inst getName]]} continue
-      # Registers and clock-tree cells keep their flavour: a slower register changes its own
-      # hold and setup times, and a tree cell the arrival at many registers.
-      if {[[$inst getMaster] isSequential]} continue
-      set on_clock 0
-      foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net ne "NULL" && [$net getSigType] eq "CLOCK"} { set on_clock 1 }
+      # Clock-tree cells and clock gates keep their flavour, since they move the arrival at
+      # many registers. A register may take a slower flavour, which delays its output, if
+      # the hold checks at its own inputs keep 10 ps over the margin for its new hold time.
+      set master [$inst getMaster]
+      set sequential [$master isSequential]
+      if {[string match ICG* [$master getName]]} continue
+      if {!$sequential} {
+        set on_clock 0
+        foreach iterm [$inst getITerms] {
+          set net [$iterm getNet]
+          if {$net ne "NULL" && [$net getSigType] eq "CLOCK"} { set on_clock 1 }
+        }
+        if {$on_clock} continue
       }
-      if {$on_clock} continue
-      set slower [slower_master [[$inst getMaster] getName]]
+      set slower [slower_master [$master getName]]
       if {$slower eq ""} continue
       set setup [instance_setup_slack $inst]
       if {$setup eq "" || $setup < $setup_margin + 10} continue
+      if {$sequential} {
+        set own_hold [instance_input_hold_slack $inst]
+        if {$own_hold eq "" || $own_hold < $margin + 10} continue
+      }
       if {$best eq "" || $setup > $best_slack} {
         set best $inst
         set best_slack $setup
