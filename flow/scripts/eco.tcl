@@ -191,8 +191,8 @@ proc hold_swaps {margin setup_margin limit} {
       set inst [$block findInst [get_full_name [get_cells -of_objects $pin]]]
       if {$inst eq "NULL" || [dict exists $tried [$inst getName]]} continue
       # Clock-tree cells and clock gates keep their flavour, since they move the arrival at
-      # many registers. A register may take a slower flavour, which delays its output, if
-      # the hold checks at its own inputs keep 10 ps over the margin for its new hold time.
+      # many registers. A register may take a slower flavour, which delays its output; its
+      # own inputs' hold is checked after the swap, below.
       set master [$inst getMaster]
       set sequential [$master isSequential]
       if {[string match ICG* [$master getName]]} continue
@@ -208,10 +208,6 @@ proc hold_swaps {margin setup_margin limit} {
       if {$slower eq ""} continue
       set setup [instance_setup_slack $inst]
       if {$setup eq "" || $setup < $setup_margin + 10} continue
-      if {$sequential} {
-        set own_hold [instance_input_hold_slack $inst]
-        if {$own_hold eq "" || $own_hold < $margin + 10} continue
-      }
       if {$best eq "" || $setup > $best_slack} {
         set best $inst
         set best_slack $setup
@@ -228,8 +224,20 @@ proc hold_swaps {margin setup_margin limit} {
     if {![$best swapMaster [[ord::get_db] findMaster $new]]} {
       error "swapMaster failed on [$best getName]"
     }
+    # The swap stands only if the cell's setup keeps the margin and, for a register, the
+    # hold at its own inputs keeps the hold margin.
+    set setup_after [instance_setup_slack $best]
+    set hold_after [expr {[[$best getMaster] isSequential] ? [instance_input_hold_slack $best] : ""}]
+    if {($setup_after ne "" && $setup_after < $setup_margin) || ($hold_after ne "" && $hold_after < $margin)} {
+      if {![$best swapMaster [[ord::get_db] findMaster $old]]} {
+        error "swapMaster failed on [$best getName]"
+      }
+      puts [format "ECO hold: %s back to %s, setup %s ps and own hold %s ps after the swap" \
+        [$best getName] $old $setup_after $hold_after]
+      continue
+    }
     incr count
-    puts [format "ECO hold: %.1f ps at %s; %s from %s to %s (setup slack %.1f ps at its pins)" \
+    puts [format "ECO hold: %.1f ps at %s; %s from %s to %s (setup slack %.1f ps at its pins before)" \
       $slack [get_full_name [$end pin]] [$best getName] $old $new $best_slack]
   }
   return $count
