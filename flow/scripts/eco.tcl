@@ -186,10 +186,11 @@ proc hold_swaps {margin setup_margin limit} {
     set best ""
     set best_slack ""
     foreach pin [[$end path] pins] {
-      # Ports have no cell.
+      # Ports have no cell. Timing names drop the database's escapes (bank\[0\]), so the
+      # cell is found through the timer, not by name.
       if {[llength [get_ports -quiet [get_full_name $pin]]]} continue
-      set inst [$block findInst [get_full_name [get_cells -of_objects $pin]]]
-      if {$inst eq "NULL" || [dict exists $tried [$inst getName]]} continue
+      set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+      if {$inst eq "NULL" || $inst eq "" || [dict exists $tried [$inst getName]]} continue
       # Clock-tree cells and clock gates keep their flavour, since they move the arrival at
       # many registers. A register may take a slower flavour, which delays its output; its
       # own inputs' hold is checked after the swap, below.
