@@ -182,6 +182,8 @@ proc hold_swaps {margin setup_margin limit} {
     if {![llength $ends]} break
     set end [lindex $ends 0]
     set slack [sta::time_sta_ui [$end slack]]
+    # A swap invalidates the timer's paths, so the endpoint's name is taken now.
+    set end_name [get_full_name [$end pin]]
     if {$slack >= $margin} break
     set best ""
     set best_slack ""
@@ -216,7 +218,7 @@ proc hold_swaps {margin setup_margin limit} {
     }
     if {$best eq ""} {
       puts [format "ECO hold: %.1f ps at %s, no cell on the path can take a slower flavour" \
-        $slack [get_full_name [$end pin]]]
+        $slack $end_name]
       break
     }
     set old [[$best getMaster] getName]
@@ -239,7 +241,7 @@ proc hold_swaps {margin setup_margin limit} {
     }
     incr count
     puts [format "ECO hold: %.1f ps at %s; %s from %s to %s (setup slack %.1f ps at its pins before)" \
-      $slack [get_full_name [$end pin]] [$best getName] $old $new $best_slack]
+      $slack $end_name [$best getName] $old $new $best_slack]
   }
   return $count
 }
