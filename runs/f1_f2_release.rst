@@ -166,3 +166,50 @@ extracted database has 47.3 ps, and wbuf0 62.9 ps against 29.2 ps. Taking
 D3's extracted arrivals and the estimate's change, wbuf0 one level higher
 lands near 275 ps, close to the earliest register (272.5 ps in F1). F2
 measures it.
+
+F2
+--
+
+F2 ran in a clean clone of commit 41b6c58 with F1's stages up to stitching
+copied in: their inputs are unchanged, so ``make`` kept them by content
+hash. Its clock tree and global route ran at 3 threads beside F1's
+detailed route, and its detailed route at 12 threads once F1's had ended.
+The ECO stage and the stages after it were run again in the project folder
+as the ECO stage changed (commits 4740e0f to d1de4a9), each time with the
+routed database kept.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Result (setup at SS, worst hold, ps)
+   * - Clock tree and repair
+     - psum0, psum1, twid and wbuf0 fed one level higher, wbuf1 to wbuf3
+       beside the leaf; setup +1.3, hold -1.8 (RSZ-0064, flow view)
+   * - Global route and repair
+     - setup +10.4, hold +5.9; no overflow (M3 31.89%, M2 27.72%)
+   * - Detailed route
+     - 0 violations, 1 h 53 min at 12 threads beside F1's sign-off, peak
+       27.1 GB
+   * - Routed, extracted
+     - setup -2.6, hold -5.4 (FF, ``psum0.ram/addr_in[0]``)
+   * - ECO, threshold swaps only (first ECO stage)
+     - 4 swaps for setup (+12.0); hold -5.4 left: the stage did not repair
+       hold without rerouting
+
+The hold miss is on psum0's address, one of the inputs that an SRAM clocked
+earlier than before now catches sooner::
+
+    probe_accumulator.bank[0].address[0]$_DFF_P_/QN (SDFHx1_ASAP7_75t_L)  32.7
+    hold5756/Y (HB4xp67_ASAP7_75t_R)                                      44.6
+    _079322_/Y (INVx1_ASAP7_75t_R)                                        20.6
+    psum0.ram/clk at 206.2 ps, library hold time 50.0 ps       slack  -5.4
+
+Both logic cells are RVT already, so the ECO stage now also slows a
+launching register's flavour, and undoes a swap that leaves the cell's
+setup or its own inputs' hold under the margin (commits 4740e0f to
+d1de4a9). On F2's routed database it made 7 hold swaps, three address
+registers and four BUFx2 from LVT to RVT, and stopped at +2.1 ps (flow
+view, FF), where the path to ``psum0.ram/addr_in[0]`` had no cell left to
+slow. With the 4 setup swaps, ``eco_apply.tcl`` made 11 swaps and every wire
+stayed as routed.
