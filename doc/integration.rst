@@ -8,8 +8,8 @@ sign-off to hold: where the block goes, how it is clocked, reset, fed and
 tested, and what its timing models contain. Register and port behaviour is
 in the interface specification.
 
-Measured figures are taken from run F1 (commit fdf02f5) and are collected in
-the section `Figures of run F1`_ at the end, so that a later run replaces
+Measured figures are taken from run F2, release 1.0 (commit bd48aef), and are
+collected in the section `Figures of run F2`_ at the end, so that a later run replaces
 them in one place. Everything else here follows from the specification and
 the scripts.
 
@@ -17,7 +17,11 @@ Views
 -----
 
 ``make views`` writes the hand-off views into ``build/flow/views`` from the
-final database ``build/flow/10_final.odb``.
+final database ``build/flow/10_final.odb``. The LEF and the two Liberty
+files of release 1.0 are committed under ``views/`` (``make
+views-release`` copies them there), and sign-off's ``rebuilt`` check holds
+them equal to the ones that a rebuild writes. GDS, netlist, SDC and SPEF
+are rebuilt by ``make views``.
 
 .. list-table::
    :header-rows: 1
@@ -51,7 +55,7 @@ checks) holds these views against the routed block. It compares every
 Liberty arc with OpenSTA on the routed database at that corner, within 2 ps
 or 1%, and the LEF's pins, labels, outline and obstructions with the GDS.
 Each output of the models carries its port wire's capacitance as pin
-capacitance (0.11 to 3.37 fF in F1's SS model), which OpenSTA adds to the
+capacitance (0.11 to 3.37 fF in run F1's SS model), which OpenSTA adds to the
 load of the chip's net, so the clock-to-output tables are read at the chip's
 load plus that.
 
@@ -128,7 +132,7 @@ Each clock has its own tree inside the block. The ``cfg_clk`` tree is much
 smaller, and buffers at its root bring its mean arrival at the registers to
 that of ``core_clk`` at the slow corner, so the chip must deliver the pins
 aligned rather than skewed. The insertion delay of each tree is in
-`Figures of run F1`_, and the Liberty models give its minimum and maximum
+`Figures of run F2`_, and the Liberty models give its minimum and maximum
 for each clock pin at their corner. The block was closed with every input,
 clock pins included, driven by a ``BUFx4_ASAP7_75t_L``, so the chip's clock
 drivers should give edges no slower than that.
@@ -211,7 +215,7 @@ Power
 
 The block has one supply pair, VDD and VSS, at 0.70 V at the typical corner
 and 0.63 V at the slow one. Its supply pins are the M9 straps. Power and
-current in `Figures of run F1`_ are sign-off's figures for the final
+current in `Figures of run F2`_ are sign-off's figures for the final
 netlist on the bench's sustained workload at the typical corner; the
 current per rail is that power divided by 0.70 V.
 
@@ -241,7 +245,7 @@ fakeram models' own power:
 The 16.8 mW of SRAMs makes the block's power, current and IR drop
 estimates.
 
-The IR-drop figures in `Figures of run F1`_ are the block's own static
+The IR-drop figures in `Figures of run F2`_ are the block's own static
 drop, from the M9 feed points listed under ``[power]`` in the sign-off
 configuration, which stand in for the chip's bumps. The specification limits the block to 3% per rail. The chip's own drop,
 from the bumps through its package and grid to those points, adds to the
@@ -396,7 +400,7 @@ register or clock gate after a few gates, none of the port arcs passes
 through an SRAM. The SRAMs do bind inside the block. The fakeram Liberty has
 one typical view, which serves both corners with a 10% derate either way,
 so the slack of every path into or out of an SRAM, and with it the block's
-worst setup and hold in `Figures of run F1`_, is an estimate. So are the
+worst setup and hold in `Figures of run F2`_, is an estimate. So are the
 power, current and IR drop (see `Power`_). The GDS has no layout inside the
 SRAMs, so DRC and LVS do not see them.
 
@@ -407,7 +411,7 @@ Scan is full. Every flop is a scan flop (``SDFH``) on one of 12 chains, each
 chain from ``scan_in[i]`` to ``scan_out[i]`` for i = 0 to 11. The chains
 are stitched after placement along a space-filling curve over the die, in
 slices of equal length, so their lengths differ by at most one flop (see
-`Figures of run F1`_). Within a chain the flops of each clock stay together,
+`Figures of run F2`_). Within a chain the flops of each clock stay together,
 and where a chain changes from one clock to the other a lockup latch
 (``scan_lockup_i``) lies between them. ``SDFH`` has only an inverting
 output, so data is inverted once per flop and a chain of odd length inverts.
@@ -427,35 +431,38 @@ flush and then a random pattern through every chain at the same time, and
 requires each output to be its input delayed by the chain's length and
 inverted by its parity. It also preloads every SRAM and fails if a word
 changes or an SRAM is enabled during shift. Timing in shift is sign-off's
-``shift`` mode. Its result for run F1 is in `Figures of run F1`_.
+``shift`` mode. Its result for run F2 is in `Figures of run F2`_.
 
-Figures of run F1
+Figures of run F2
 -----------------
 
-Run F1 is ``make signoff`` in a clean clone at commit fdf02f5, every stage
-from synthesis, with its sign-off run ``full`` and the own checks. Figures
+Run F2 is the run of release 1.0: ``make signoff`` with the release bars
+(``signoff run --release``) at commit bd48aef, and the own checks. Figures
 are with extracted parasitics.
 
 .. list-table::
    :header-rows: 1
 
    * - Figure
-     - Run F1
+     - Run F2
      - From
    * - ``core_clk`` insertion delay to the registers, SS
-     - 272.5 to 359.9 ps, mean 315.1 ps
+     - 271.5 to 357.8 ps, mean 315.0 ps
      - own clock check
    * - ``core_clk`` insertion delay to the registers, FF
-     - 165.7 to 224.7 ps, mean 192.4 ps
+     - 164.7 to 224.6 ps, mean 192.4 ps
      - own clock check
    * - ``cfg_clk`` mean insertion delay, SS and FF
-     - 319.0 ps and 196.4 ps
+     - 319.3 ps and 196.6 ps
+     - own clock check
+   * - SRAM clock pins, SS
+     - 292.1 to 339.7 ps
      - own clock check
    * - Worst setup, every mode and corner
-     - +5.6 ps (``func``, SS)
+     - +12.0 ps (``func``, SS)
      - sign-off
    * - Worst hold, every mode and corner
-     - +2.2 ps (FF)
+     - +2.1 ps (FF)
      - sign-off
    * - Power at TT on the workload, SRAM estimates included
      - 49.1 mW
@@ -476,29 +483,16 @@ are with extracted parasitics.
      - pass, every chain, no SRAM written or enabled
      - ``tests/scanshift``
    * - Cells placed
-     - 60,982
+     - 60,832
      - sign-off
 
-The views of run F1 were held against the block by
+The views of run F2 were held against the block by
 ``scripts/check_views.py``: setup, hold, clock insertion, LEF pins and
 layers agree, and every clock-to-output arc is within 0.35 ps at SS and
-0.34 ps at FF at 1.44 fF. At 5.76 fF the model is under the block's own
-arrival by up to 1.1 ps at SS, since it leaves out the resistance of the
-wire from an output's buffer to its pin.
+0.34 ps at FF at 1.44 fF.
 
 Not signed off
 ~~~~~~~~~~~~~~
 
-Run F1 ends ``SIGNOFF PASS`` at peq_solver. One of the project's own checks
-fails and stands in ``signoff/pending``:
-
-.. list-table::
-   :header-rows: 1
-
-   * - Item
-     - Figure in run F1
-     - What it means for the chip
-   * - SRAM clock arrival
-     - psum0 and psum1 3.3 ps (SS) and 1.2 ps (FF) after the latest
-       ``core_clk`` register
-     - none at the ports; sign-off's timing includes it
+Nothing. Run F2 ends ``SIGNOFF PASS`` with the release bars, every own
+check passes, and ``signoff/pending`` lists no item.

@@ -295,6 +295,16 @@ named). "Not recorded" means that the run's record gives no figure.
      - 0 router violations, 0 antenna; sign-off ``drc`` passed, 0 violations
      - 8,576.83 (sign-off run ``full`` of F1)
      - ``f1_f2_release.rst``
+   * - F2
+     - F1's stages to stitching, 41b6c58 from the tree, d1de4a9 from the ECO
+     - ``make signoff`` with the release run, ECO by threshold swaps (4 setup, 7 hold)
+     - +12.0 (sign-off, after ECO)
+     - 0 (sign-off, after ECO)
+     - +2.1 (sign-off, after ECO, func at FF)
+     - 0
+     - 0 router violations, 0 antenna; sign-off ``drc`` passed, 0 violations
+     - 8,562.24 (release run of F2)
+     - ``f1_f2_release.rst``
 
 Sign-off runs
 -------------
@@ -350,3 +360,7 @@ Sign-off runs
      - fdf02f5, on F1's final database, by ``make signoff``
      - every check, ``--record``
      - passed: 27 passed; lock not applicable in the clone (``f1_f2_release.rst``)
+   * - release run of F2
+     - bd48aef (tag ``v1.0``), on F2's final database, by ``make signoff``
+     - every check, ``--release``
+     - passed: 30 passed, own checks 9 of 9 (``f1_f2_release.rst``)

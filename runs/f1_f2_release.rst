@@ -213,3 +213,32 @@ registers and four BUFx2 from LVT to RVT, and stopped at +2.1 ps (flow
 view, FF), where the path to ``psum0.ram/addr_in[0]`` had no cell left to
 slow. With the 4 setup swaps, ``eco_apply.tcl`` made 11 swaps and every wire
 stayed as routed.
+
+The release commit bd48aef added F2's LEF and Liberty under ``views/``,
+the ``[[rebuilt]]`` entries and an empty pending list. ``make signoff
+FLOW_THREADS=12 SIGNOFF_THREADS=12 SIGNOFF_RECORD=--release`` in the
+project folder, with ``build`` linked to F2's build folder, kept every stage
+by content hash and ran the release run and the own checks side by side in
+26 minutes (a first start with ``--release --record`` stopped at once:
+``SIGNOFF ERROR: CI and releases compare figures with the record; write it
+in a run of your own``)::
+
+    SIGNOFF PASS peq_solver: 30 passed; not applicable: frozen, antenna,
+    levels, faults
+    own checks: 9 passed, 0 failed
+    make signoff: PASS
+
+Figures: setup +12.0 ps (``func`` at SS), hold +2.1 ps (FF), worst slew
+0.284 ns, static IR drop 0.94% on VDD and 1.07% on VSS, power 49.15 mW at
+TT, 60,832 placed cells with 8,562.24 um^2 of cell area, port-register skew
+40.2 ps, clock-pin slew 28.2 ps. ``record`` compared them with F1's
+``runs/signoff.csv`` and passed (cell area 8,562.2 against 8,576.8, within
+172). ``lock`` and ``rebuilt`` passed. The own clock check put every SRAM
+inside the register range: at SS the registers at 271.5 to 357.8 ps (mean
+315.0 ps) and the SRAMs at 292.1 ps (wbuf0) to 339.7 ps (wbuf1), psum0 at
+317.5 ps; at FF the SRAMs at 174.5 to 203.2 ps against 164.7 to 224.6 ps.
+wbuf0 came 20.6 ps above the earliest register, where the estimate's
+correction had put it within a few.
+
+Tag ``v1.0`` marks bd48aef. The commits after it change only records and
+documents.
