@@ -305,6 +305,16 @@ named). "Not recorded" means that the run's record gives no figure.
      - 0 router violations, 0 antenna; sign-off ``drc`` passed, 0 violations
      - 8,562.24 (release run of F2)
      - ``f1_f2_release.rst``
+   * - F3
+     - clean clone of 70a03ad, every stage from synthesis
+     - ``make signoff`` complete, ECO by threshold swaps (4 setup, 7 hold)
+     - +12.0 (sign-off, after ECO)
+     - 0 (sign-off, after ECO)
+     - +2.1 (sign-off, after ECO, func at FF)
+     - 0
+     - 0 router violations, 0 antenna; sign-off ``drc`` passed, 0 violations
+     - 8,562.24 (sign-off run ``full`` of F3)
+     - ``f3_clean_checkout.rst``
 
 Sign-off runs
 -------------
@@ -364,3 +374,7 @@ Sign-off runs
      - bd48aef (tag ``v1.0``), on F2's final database, by ``make signoff``
      - every check, ``--release``
      - passed: 30 passed, own checks 9 of 9 (``f1_f2_release.rst``)
+   * - ``full`` of F3
+     - 70a03ad, on F3's final database, by ``make signoff`` in a clean clone
+     - every check, ``--record``
+     - passed: 29 passed, own checks 9 of 9; record not applicable while recording (``f3_clean_checkout.rst``)

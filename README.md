@@ -17,16 +17,16 @@ database and ended `SIGNOFF PASS peq_solver: 30 passed; not applicable:
 frozen, antenna, levels, faults`, with `own checks: 9 passed, 0 failed`.
 The pending list is empty. The RTL is frozen at commit ad37c7b with the
 outline 202.392 x 184.41 um (core 200.232 x 182.25 um). Figures below come
-from that run unless a row names another.
+from that run and from F3, which gave the same, unless a row names another.
 
-Run F2 is not one `make signoff` from a clean checkout: it kept run F1's
-stages to stitching (same inputs), built the clock tree and global route at
-3 threads, and its ECO stage was changed and run again before the release
-run (`runs/f1_f2_release.rst`). Run F1, one clean `make signoff` at commit
-fdf02f5, gave `SIGNOFF PASS peq_solver: 27 passed` and missed only the own
-SRAM clock check, which F2's clock-tree change fixes. `runs/signoff.csv`
-holds F1's figures; the release run's `record` check held F2's within 2% of
-them.
+Run F3 is one `make signoff SIGNOFF_RECORD=--record` from a clean clone of
+commit 70a03ad, every stage built from synthesis in 155 minutes. It ended
+`SIGNOFF PASS peq_solver: 29 passed; not applicable: frozen, antenna,
+levels, faults, record` (`record` writes the figures rather than comparing
+them), with `own checks: 9 passed, 0 failed`. Its layout figures, ECO swaps
+and views equal F2's: the LEF and both Liberty files it built are byte for
+byte the committed ones (`runs/f3_clean_checkout.rst`). `runs/signoff.csv`
+holds F3's figures.
 
 ## Targets and results
 
@@ -34,23 +34,23 @@ Runs are listed in `runs/README.rst`, each with a record.
 
 | Target | Specification | Measured | Run (commit) |
 |---|---|---|---|
-| Sustained solve interval, 2 butterflies | at most 17,000 cycles | 16,450 cycles | release run, F2 (bd48aef) |
-| Reciprocal latency | at most 17 cycles | 15 cycles | own checks, release run, F2 (bd48aef) |
-| Coverage, lines and branches | 90% | 98.9% and 98.9% | release run, F2 (bd48aef) |
-| Mutants caught | 85% of all, 70% of control | 96.7% and 100% | release run, F2 (bd48aef) |
-| Setup, extracted, every mode and corner | 0 ps | +12.0 ps (func, SS) | release run, F2 (bd48aef) |
-| Hold, extracted, every mode and corner | 0 ps | +2.1 ps (FF) | release run, F2 (bd48aef) |
-| Slew, capacitance, port buffers | Liberty and SDC limits, a buffer at every port | pass: worst slew 0.284 ns (SS) against 0.32 ns | release run, F2 (bd48aef) |
-| Static IR drop | at most 3% | VDD 0.94%, VSS 1.07% | release run, F2 (bd48aef) |
-| Routing, DRC, LVS | no violation | pass | release run, F2 (bd48aef) |
-| Netlist against the RTL (`rtl`) | every register | pass | release run, F2 (bd48aef) |
-| Power at TT on the workload | | 49.1 mW, with the SRAMs' typical-only models (estimates) | release run, F2 (bd48aef) |
-| Die area | at most 37,324 um^2 | 37,323.1 um^2 (202.392 x 184.41 um) | release run, F2 (bd48aef) |
-| Utilization at floorplan | 56% | 55.9% | own checks, release run, F2 (bd48aef) |
-| Aspect ratio | at most 1.2 | 1.099 (core 200.232 x 182.25 um) | own checks, release run, F2 (bd48aef) |
-| Scan chains | 12, within 10% | 12 of 552 to 553 flops, one lockup latch | own checks, release run, F2 (bd48aef) |
-| SLVT share | at most 32% of cells | 14.75% of 60,832 cells | own checks, release run, F2 (bd48aef) |
-| Cells | about 51,000, ceiling 102,000 | 59,514 after synthesis, 60,832 placed | release run, F2 (bd48aef) |
+| Sustained solve interval, 2 butterflies | at most 17,000 cycles | 16,450 cycles | release run F2 (bd48aef), F3 (70a03ad) |
+| Reciprocal latency | at most 17 cycles | 15 cycles | own checks, release run F2 (bd48aef), F3 (70a03ad) |
+| Coverage, lines and branches | 90% | 98.9% and 98.9% | release run F2 (bd48aef), F3 (70a03ad) |
+| Mutants caught | 85% of all, 70% of control | 96.7% and 100% | release run F2 (bd48aef), F3 (70a03ad) |
+| Setup, extracted, every mode and corner | 0 ps | +12.0 ps (func, SS) | release run F2 (bd48aef), F3 (70a03ad) |
+| Hold, extracted, every mode and corner | 0 ps | +2.1 ps (FF) | release run F2 (bd48aef), F3 (70a03ad) |
+| Slew, capacitance, port buffers | Liberty and SDC limits, a buffer at every port | pass: worst slew 0.284 ns (SS) against 0.32 ns | release run F2 (bd48aef), F3 (70a03ad) |
+| Static IR drop | at most 3% | VDD 0.94%, VSS 1.07% | release run F2 (bd48aef), F3 (70a03ad) |
+| Routing, DRC, LVS | no violation | pass | release run F2 (bd48aef), F3 (70a03ad) |
+| Netlist against the RTL (`rtl`) | every register | pass | release run F2 (bd48aef), F3 (70a03ad) |
+| Power at TT on the workload | | 49.1 mW, with the SRAMs' typical-only models (estimates) | release run F2 (bd48aef), F3 (70a03ad) |
+| Die area | at most 37,324 um^2 | 37,323.1 um^2 (202.392 x 184.41 um) | release run F2 (bd48aef), F3 (70a03ad) |
+| Utilization at floorplan | 56% | 55.9% | own checks, release run F2 (bd48aef), F3 (70a03ad) |
+| Aspect ratio | at most 1.2 | 1.099 (core 200.232 x 182.25 um) | own checks, release run F2 (bd48aef), F3 (70a03ad) |
+| Scan chains | 12, within 10% | 12 of 552 to 553 flops, one lockup latch | own checks, release run F2 (bd48aef), F3 (70a03ad) |
+| SLVT share | at most 32% of cells | 14.75% of 60,832 cells | own checks, release run F2 (bd48aef), F3 (70a03ad) |
+| Cells | about 51,000, ceiling 102,000 | 59,514 after synthesis, 60,832 placed | release run F2 (bd48aef), F3 (70a03ad) |
 
 ## What is closed and what is open
 
@@ -82,8 +82,6 @@ Open (`runs/f1_f2_release.rst`, `runs/eco_trials.rst`):
   stood at 0 violations at 20% and were stopped for the release runs; the
   cause is not found. F2's hold miss on psum0's address (-5.4 ps) could be
   repaired only because its launching registers had a slower flavour.
-- `runs/signoff.csv` holds F1's figures, not F2's: the release bars refuse
-  `--record`, and a recording run of its own was not made.
 - One drawn mutant survives (`window_length[11]` in the noise count), which
   no input can show (`doc/verification.rst`).
 - From a random start the accumulator's port-ownership assertions can fire
