@@ -122,12 +122,15 @@ route: grt
 	$(call flow_stage,route,$(FLOW_SCRIPTS)/detail_route.tcl $(FLOW_COMMON) $(FLOW_DIR)/7_grt.odb,,$(FLOW_DIR)/8_route.odb,\
 	  $(call flow_openroad,detail_route.tcl,$(FLOW_DIR)/7_grt.odb,$(FLOW_DIR)/8_route.odb,STAGE_REPORTS=$(FLOW_DIR)/reports/route))
 
-# Timing ECO on the routed database: eco.tcl chooses threshold swaps, eco_apply.tcl makes them
+# Timing ECO on the routed database: eco.tcl chooses threshold swaps, eco_apply.tcl makes them.
+# ECO_REROUTE = 1 lets eco.tcl also add and resize cells, and route their nets alone
+# (eco_route.tcl).
+ECO_REROUTE ?= 0
 eco: route
-	$(call flow_stage,eco,$(FLOW_SCRIPTS)/eco.tcl $(FLOW_SCRIPTS)/eco_apply.tcl $(FLOW_LATE) $(FLOW_DIR)/8_route.odb,,$(FLOW_DIR)/9_eco.odb,\
+	$(call flow_stage,eco,$(FLOW_SCRIPTS)/eco.tcl $(FLOW_SCRIPTS)/eco_route.tcl $(FLOW_SCRIPTS)/eco_apply.tcl $(FLOW_LATE) $(FLOW_DIR)/8_route.odb,ECO_REROUTE=$(ECO_REROUTE),$(FLOW_DIR)/9_eco.odb,\
 	  rm -f $(FLOW_DIR)/9_eco.odb && \
-	  $(call flow_openroad,eco.tcl,$(FLOW_DIR)/8_route.odb,$(FLOW_DIR)/9_eco.odb,$(FLOW_BOTH) STAGE_REPORTS=$(FLOW_DIR)/reports/eco) && \
-	  $(call flow_openroad,eco_apply.tcl,$(FLOW_DIR)/8_route.odb,$(FLOW_DIR)/9_eco.odb,STAGE_REPORTS=$(FLOW_DIR)/reports/eco))
+	  $(call flow_openroad,eco.tcl,$(FLOW_DIR)/8_route.odb,$(FLOW_DIR)/9_eco.odb,$(FLOW_BOTH) STAGE_REPORTS=$(FLOW_DIR)/reports/eco ECO_REROUTE=$(ECO_REROUTE)) && \
+	  $(call flow_openroad,eco_apply.tcl,$(FLOW_DIR)/8_route.odb,$(FLOW_DIR)/9_eco.odb,STAGE_REPORTS=$(FLOW_DIR)/reports/eco ECO_REROUTE=$(ECO_REROUTE)))
 
 # Final database, DEF, netlist, parasitics and reports
 final: eco

@@ -252,11 +252,10 @@ if {[sta::time_sta_ui $hold_slack] < $::eco_hold_margin} {
 }
 
 # Repairs that need new wires
-# Hold buffers, port buffers, tie copies and resized cells need wires, and the detailed
-# route of such a change has not yet worked: in run C3 it met 700,526 violations at 30% of
-# its first pass and was stopped, where the router alone on the unchanged routed database
-# met 244 (runs/c3_routed_signoff.rst). They run only with ECO_REROUTE=1; by default the
-# stage keeps every wire and reports what is left.
+# Hold buffers, port buffers, tie copies and resized cells need wires. With ECO_REROUTE=1
+# they are made here and only their nets are routed, every other wire held as it is
+# (eco_route.tcl, runs/eco_trials.rst). By default the stage keeps every wire and reports
+# what is left.
 if {!([info exists ::env(ECO_REROUTE)] && $::env(ECO_REROUTE))} {
   puts "ECO: threshold swaps only; not repaired: [llength $shared_ties] shared tie cells,\
     [llength $bare_inputs] unbuffered input ports, and any hold miss below"
@@ -318,13 +317,13 @@ foreach inst $locked {
 }
 
 # A threshold swap keeps the footprint. Any other change of cell, and every new or moved
-# cell, has its nets' wires removed, so that the incremental global route and the detailed
-# router connect them afresh.
+# cell, has its nets rerouted.
 proc footprint {master} {
   regsub {_ASAP7_75t_(R|L|SL)$} $master {} base
   return $base
 }
-set touched {}
+set rerouted {}
+set boxes {}
 set added 0
 set swapped 0
 foreach inst [$block getInsts] {
@@ -337,38 +336,92 @@ foreach inst [$block getInsts] {
   } else {
     incr added
   }
+  set box [$inst getBBox]
+  lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
     if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
-      dict set touched [$net getName] $net
+      dict set rerouted [$net getName] $net
     }
   }
 }
 global_route -end_incremental
+set changed [dict size $rerouted]
 
-# A net whose guides the global router changed is rerouted too, so that no wire lies outside
-# its guides. On B2's database a global route with no edit at all dropped a few M1 guides
-# from 560 nets.
-set regrouted 0
-foreach net [$block getNets] {
-  set name [$net getName]
-  if {[dict exists $touched $name] || ![dict exists $guides_before $name]} continue
-  if {[net_guides $net] ne [dict get $guides_before $name]} {
-    dict set touched $name $net
-    incr regrouted
+# Wires on M1 and M2 over a changed cell can block its pins, so their nets are rerouted
+# too; clock nets keep their wires.
+source $::env(FLOW_SCRIPTS)/eco_route.tcl
+dict for {name net} [nets_over_boxes $block $boxes {M1 M2}] {
+  if {[$net getSigType] ne "CLOCK" && [$net getNonDefaultRule] eq "NULL"} {
+    dict set rerouted $name $net
   }
 }
-dict for {name net} $touched {
+dict for {name net} $rerouted {
   set wire [$net getWire]
   if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
 }
-puts "ECO: $added cells added, $swapped swapped, wires of [dict size $touched] nets removed ($regrouted for new guides alone)"
+puts "ECO: $added cells added, $swapped swapped; [dict size $rerouted] nets to route,\
+  [expr {[dict size $rerouted] - $changed}] of them for wires over a changed cell"
 
 filler_placement {DECAPx10_ASAP7_75t_* DECAPx6_ASAP7_75t_* DECAPx4_ASAP7_75t_* DECAPx2_ASAP7_75t_*
   DECAPx1_ASAP7_75t_* FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}
 check_placement -verbose
+
+# Every other routed net is held (eco_route.tcl), and its wire is compared afterwards. A
+# net that has lost its wire is routed: the resizer's swaps in this session remove the
+# wires of the swapped cells' nets (31 nets for 11 swaps in trial E3).
+set kept {}
+set unwired 0
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND} || [$net isSpecial] || [dict exists $rerouted [$net getName]]} continue
+  if {[$net getWire] ne "NULL"} {
+    dict set kept [$net getName] [wire_text $net]
+  } elseif {[llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+    dict set rerouted [$net getName] $net
+    incr unwired
+  }
+}
+puts "ECO route: $unwired nets without a wire after the repair are routed too"
+set held [hold_nets $block $rerouted]
+puts "ECO route: [llength $held] routed nets held"
 global_connect
+clear_access_points $block
+file delete $reports/eco_drc.rpt
 detailed_route -output_drc $reports/eco_drc.rpt -droute_end_iter 64 -verbose 1
+release_nets $held
+
+# The stage ends routed clean or stops here with the cause.
+set moved 0
+# A held wire is compared as the set of its shapes.
+dict for {name text} $kept {
+  set after [wire_text [$block findNet $name]]
+  if {$after eq $text} continue
+  set old_shapes [lsort -unique [split $text ";"]]
+  set new_shapes [lsort -unique [split $after ";"]]
+  if {$old_shapes eq $new_shapes} continue
+  incr moved
+  puts "ECO route: wire of held net $name changed"
+  if {$moved <= 3} {
+    foreach shape $old_shapes { if {$shape ni $new_shapes} { puts "  lost: $shape" } }
+    foreach shape $new_shapes { if {$shape ni $old_shapes} { puts "  new: $shape" } }
+  }
+}
+set open {}
+dict for {name net} $rerouted {
+  set pins [expr {[llength [$net getITerms]] + [llength [$net getBTerms]]}]
+  if {$pins > 1 && [$net getWire] eq "NULL"} { lappend open $name }
+}
+lassign [drc_summary $reports/eco_drc.rpt] counts examples
+set violations 0
+dict for {kind count} $counts { incr violations $count }
+puts "ECO route: [dict size $rerouted] nets routed, $violations violations, [llength $open] nets\
+  without a wire, $moved held wires changed"
+if {$violations > 0 || [llength $open] > 0 || $moved > 0} {
+  dict for {kind count} $counts { puts "  $count $kind" }
+  foreach line $examples { puts "  $line" }
+  error "ECO route: not clean ($violations violations, [llength $open] open nets: [lrange $open 0 9],\
+    $moved held wires changed); see $reports/eco_drc.rpt"
+}
 check_antennas -report_file $reports/antenna.rpt
 
 extract $reports/after.spef
