@@ -123,8 +123,8 @@ route: grt
 	  $(call flow_openroad,detail_route.tcl,$(FLOW_DIR)/7_grt.odb,$(FLOW_DIR)/8_route.odb,STAGE_REPORTS=$(FLOW_DIR)/reports/route))
 
 # Timing ECO on the routed database: eco.tcl chooses threshold swaps, eco_apply.tcl makes them.
-# ECO_REROUTE = 1 lets eco.tcl also add and resize cells, and route their nets alone
-# (eco_route.tcl).
+# ECO_REROUTE = trial lets eco.tcl also add and resize cells, and route their nets alone
+# (eco_route.tcl); trial E3's layout failed sign-off (runs/eco_trials.rst).
 ECO_REROUTE ?= 0
 eco: route
 	$(call flow_stage,eco,$(FLOW_SCRIPTS)/eco.tcl $(FLOW_SCRIPTS)/eco_route.tcl $(FLOW_SCRIPTS)/eco_apply.tcl $(FLOW_LATE) $(FLOW_DIR)/8_route.odb,ECO_REROUTE=$(ECO_REROUTE),$(FLOW_DIR)/9_eco.odb,\

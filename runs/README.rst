@@ -315,6 +315,16 @@ named). "Not recorded" means that the run's record gives no figure.
      - 0 router violations, 0 antenna; sign-off ``drc`` passed, 0 violations
      - 8,562.24 (sign-off run ``full`` of F3)
      - ``f3_clean_checkout.rst``
+   * - E3c
+     - F2's routed database, ``make signoff ECO_REROUTE=1`` (59f0b2f's ECO stage)
+     - ECO with 15 hold buffers and 180 nets rerouted, final, GDS; sign-off ``e3`` in part
+     - +12.1 (extracted, after ECO)
+     - 0 (extracted, after ECO)
+     - +8.1 (extracted, after ECO, FF)
+     - 0
+     - 0 router violations, 0 antenna; sign-off failed: ``lvs`` (9 M2 pieces missing from the GDS), ``drc`` (23,103 V1 enclosure and more), ``routing`` (20,957 M2 Min_Area and more)
+     - not recorded
+     - ``eco_trials.rst``
 
 Sign-off runs
 -------------
@@ -378,3 +388,7 @@ Sign-off runs
      - 70a03ad, on F3's final database, by ``make signoff`` in a clean clone
      - every check, ``--record``
      - passed: 29 passed, own checks 9 of 9; record not applicable while recording (``f3_clean_checkout.rst``)
+   * - ``e3``
+     - 59f0b2f (ECO stage), on E3c's final database
+     - routing, drc, lvs, slack, electrical, parasitics, corners, equiv
+     - failed: 5 passed; failed: routing, drc, lvs (``eco_trials.rst``)

@@ -252,16 +252,24 @@ if {[sta::time_sta_ui $hold_slack] < $::eco_hold_margin} {
 }
 
 # Repairs that need new wires
-# Hold buffers, port buffers, tie copies and resized cells need wires. With ECO_REROUTE=1
+# Hold buffers, port buffers, tie copies and resized cells need wires. With ECO_REROUTE=trial
 # they are made here and only their nets are routed, every other wire held as it is
 # (eco_route.tcl, runs/eco_trials.rst). By default the stage keeps every wire and reports
 # what is left.
-if {!([info exists ::env(ECO_REROUTE)] && $::env(ECO_REROUTE))} {
+if {![info exists ::env(ECO_REROUTE)] || $::env(ECO_REROUTE) in {0 ""}} {
   puts "ECO: threshold swaps only; not repaired: [llength $shared_ties] shared tie cells,\
     [llength $bare_inputs] unbuffered input ports, and any hold miss below"
   slack_summary "After ECO"
   puts "ECO: [write_swaps $block $before $reports/swaps.txt] threshold swaps written for eco_apply.tcl"
   exit
+}
+
+# Sign-off run e3 on trial E3's layout found Min_Area, V1 enclosure and GDS misses on held
+# nets that this stage's own checks did not see (runs/eco_trials.rst). Until that is found,
+# the reroute runs only as a trial.
+if {$::env(ECO_REROUTE) ne "trial"} {
+  error "ECO_REROUTE=$::env(ECO_REROUTE): the reroute left held nets unclean in trial E3\
+    (runs/eco_trials.rst); set ECO_REROUTE=trial to run it as a trial"
 }
 
 # Fill comes out so that new cells can be placed, and goes back ahead of routing.

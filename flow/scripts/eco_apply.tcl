@@ -3,7 +3,7 @@
 # Each line of swaps.txt names an instance and its new master, a flavour of the same cell
 # with the same outline and pins, so every wire stays as routed.
 
-if {[info exists ::env(ECO_REROUTE)] && $::env(ECO_REROUTE)} {
+if {[info exists ::env(ECO_REROUTE)] && $::env(ECO_REROUTE) ni {0 ""}} {
   puts "ECO apply: ECO_REROUTE is set, and eco.tcl wrote the database itself"
   exit
 }

@@ -5,7 +5,9 @@
 # it held 22.3 GB at 20% of that pass (runs/eco_trials.rst). Here every routed net that the
 # ECO did not change is held: its wire is detached, its shapes become fixed special wiring
 # that the router routes around, and its guides are set aside. The router then connects
-# only the changed nets, and each held net gets its own wire back, unchanged.
+# only the changed nets, and each held net gets its own wire back. The stage's comparison
+# found every held wire unchanged in trial E3, but sign-off found Min_Area and V1 enclosure
+# misses on held nets there (runs/eco_trials.rst): not yet clean.
 
 # Every shape of a wire: {rect LAYER x0 y0 x1 y1} or {via VIA x y}, in database units
 proc wire_shapes {wire} {

@@ -74,14 +74,21 @@ review or a failing test.
 
 Open (`runs/f1_f2_release.rst`, `runs/eco_trials.rst`):
 
-- The ECO stage still can't add cells on the routed database. It repairs
-  setup and, since F2, hold by threshold swaps only (11 in F2), which keep
-  every wire. In C3 the detailed route after an ECO with new cells met
-  700,526 violations at 30% of the first pass, against about 250 with no
-  edit. Trials E1 (one buffer) and E2 (the stage itself, 24 new cells)
-  stood at 0 violations at 20% and were stopped for the release runs; the
-  cause is not found. F2's hold miss on psum0's address (-5.4 ps) could be
-  repaired only because its launching registers had a slower flavour.
+- An ECO that adds cells on the routed database is not yet usable for a
+  release. It runs only with `ECO_REROUTE=trial` (1 before this change), and has been run once, as
+  trial E3 on F2's routed database (`runs/eco_trials.rst`). It routes only the changed nets and
+  holds every other wire as fixed special wiring. In E3c it inserted 15
+  hold buffers and rerouted 180 nets in 7 minutes. The router reported 0
+  violations, and all 61,009 held wires came back unchanged. Extracted
+  hold went from +2.1 ps (swaps only) to +8.1 ps, and setup was +12.1 ps.
+  Sign-off failed on E3's layout (run `e3`). `routing` found 20,957 M2
+  Min_Area misses, `drc` found 23,103 V1 enclosure misses, and `lvs`
+  found 9 M2 pieces missing from the GDS. These misses are on nets that
+  the ECO did not change, so the held wires do not come back as they were.
+  The stage's own comparison missed this. It does not read a wire's patch
+  rectangles or what its vias are made of. The cause has not been tested.
+  The release flow keeps threshold swaps only. The cause of C3's 700,526
+  violations was not found.
 - One drawn mutant survives (`window_length[11]` in the noise count), which
   no input can show (`doc/verification.rst`).
 - From a random start the accumulator's port-ownership assertions can fire
