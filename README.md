@@ -26,7 +26,8 @@ levels, faults, record` (`record` writes the figures rather than comparing
 them), with `own checks: 9 passed, 0 failed`. Its layout figures, ECO swaps
 and views equal F2's: the LEF and both Liberty files it built are byte for
 byte the committed ones (`runs/f3_clean_checkout.rst`). `runs/signoff.csv`
-holds F3's figures.
+holds F3's figures. Commits after 70a03ad change only the `ECO_REROUTE`
+path of the ECO stage, which the release flow does not use, and the records.
 
 ## Targets and results
 
