@@ -317,12 +317,33 @@ named). "Not recorded" means that the run's record gives no figure.
      - ``f3_clean_checkout.rst``
    * - E3c
      - F2's routed database, ``make signoff ECO_REROUTE=1`` (59f0b2f's ECO stage)
-     - ECO with 15 hold buffers and 180 nets rerouted, final, GDS; sign-off ``e3`` in part
+     - ECO with 43 hold cells and 180 nets rerouted, final, GDS; sign-off ``e3`` in part
      - +12.1 (extracted, after ECO)
      - 0 (extracted, after ECO)
      - +8.1 (extracted, after ECO, FF)
      - 0
      - 0 router violations, 0 antenna; sign-off failed: ``lvs`` (9 M2 pieces missing from the GDS), ``drc`` (23,103 V1 enclosure and more), ``routing`` (20,957 M2 Min_Area and more)
+     - not recorded
+     - ``eco_trials.rst``
+
+   * - E4
+     - F2's routed database, ``make layout ECO_REROUTE=trial``, extraction in a session of its own
+     - ECO with 43 hold cells and 180 nets rerouted, final, GDS; sign-off ``e4`` in part
+     - +12.1 (sign-off ``e4``)
+     - 0 (sign-off ``e4``)
+     - +8.1 (sign-off ``e4``, FF)
+     - 0
+     - 0 router violations; sign-off failed: ``drc`` (11 M2.S.6, 21 M3.S.6), ``routing`` (50 corner spacing), each between a rerouted and a held net; ``lvs`` passed
+     - not recorded
+     - ``eco_trials.rst``
+   * - E4d
+     - F2's routed database, ``make layout ECO_REROUTE=1``, rounds of route and check
+     - ECO stage only, 4 rounds (180, 78, 57, 48 nets), stopped with an error after 58 min
+     - not reached
+     - not reached
+     - not reached
+     - 0
+     - 0 router violations in each round; checker markers 52, 41, 36, 35
      - not recorded
      - ``eco_trials.rst``
 
@@ -392,3 +413,7 @@ Sign-off runs
      - 59f0b2f (ECO stage), on E3c's final database
      - routing, drc, lvs, slack, electrical, parasitics, corners, equiv
      - failed: 5 passed; failed: routing, drc, lvs (``eco_trials.rst``)
+   * - ``e4``
+     - 49473b3 with the extraction session (``eco_extract.tcl``) added, on E4's final database
+     - routing, drc, lvs, slack, electrical, parasitics, corners, equiv, antenna
+     - failed: 6 passed; failed: routing, drc (corner spacing only); antenna not applicable (``eco_trials.rst``)

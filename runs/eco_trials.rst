@@ -1,7 +1,8 @@
 ECO trials on the routed database
 =================================
 
-Trials E1 and E2 ran on run D3's routed database; T1 and E3 on run F2's.
+Trials E1 and E2 ran on run D3's routed database; T1, E3, E4 and E5 on run
+F2's.
 
 The ECO stage made threshold swaps only, because in run C3 the detailed
 route after an ECO with new cells met 700,526 violations at 30% of its first
@@ -116,7 +117,8 @@ a copy of F2's build folder, so that every stage up to the detailed route
 was kept by hash and the ECO stage ran on F2's ``8_route.odb`` (setup
 -2.6 ps, hold -5.4 ps extracted). The stage made F2's 4 setup and 7 hold
 threshold swaps (hold then +2.1 ps) and, with its 8 ps hold margin,
-inserted 15 hold buffers (RSZ-0032; 43 endpoints under the margin).
+inserted hold cells for the 43 endpoints under the margin (RSZ-0046; the
+resizer's message says 15, the layout has 43, see E4).
 It rerouted 149 nets: those of new or moved cells, and 63 whose wires on M1
 or M2 cross a changed cell. 61,009 routed nets were held.
 
@@ -151,13 +153,8 @@ and no wire; the comparison took their new wires for changed held wires.
 The stage now routes every net that has no wire after the repair, and
 counts them.
 
-Open
-----
-
-The cause of C3's 700,526 violations is not found; E1 and E2 ruled out
-fill removal, supply connection, layer settings, the incremental global
-route alone and one new cell. The stage no longer depends on it, since it
-no longer routes every net again.
+E3's layout in sign-off
+-----------------------
 
 E3c's database went on through the final stage and GDS, and then to
 ``signoff run --only routing,drc,lvs,slack,electrical,parasitics,corners,equiv``
@@ -179,16 +176,196 @@ E3c's database went on through the final stage and GDS, and then to
 
 The misses lie all over the block, on nets that the ECO did not change:
 ``_000001_`` at 147.717 84.285 um is the place of a ``VIA12`` of its held
-wire, read from F2's database in T1. So the held wires do not come back as
-they were, although the stage's own comparison found every one unchanged.
-That comparison reads the shapes along each wire's paths. It does not read
-the wire's patches (the small rectangles that the router adds for minimum
-area and via enclosure), and it does not read what a via is made of. A
-loss of either would give these Min_Area and V1 enclosure misses. This is
-a reading, not a tested cause. With this, the routed result of
-``ECO_REROUTE=1`` is not clean, and the stage's check does not see it.
-F3 and the release flow do not use it.
+wire, read from F2's database in T1. The stage's own comparison, which then
+read only the shapes along each wire's paths, had found every held wire
+unchanged. Sign-off's ``routing`` check also printed ``note: no wire has a
+patch: extract_parasitics drops them, so write the database and the DEF
+before it``, which was not read at the time.
 
-Not tried: a functional ECO (new logic from
-changed RTL), and an edit large enough that held wires leave the router no
-way through; the stage would then stop with its violation count.
+E4: the cause, and the held wires compared word by word
+-------------------------------------------------------
+
+The held wires were compared with F2's as DEF text, net by net, each DEF
+written from a database by ``write_def`` in a session of its own:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Database
+     - DEF
+     - ``RECT`` patches
+     - Nets whose DEF text differs from F2's
+   * - F2's ``9_eco.odb``
+     - 75.2 MB
+     - 103,331
+     - (reference)
+   * - T1's result (one buffer, no extraction in the session)
+     - 75.2 MB
+     - as F2
+     - ``_000001_`` and the buffer's new net only
+   * - E3c's ``9_eco.odb``
+     - 41.4 MB
+     - 0
+     - 60,355 of 61,212 begin ``ROUTED M1`` with a via at every point
+   * - F2's ``9_eco.odb`` after ``extract_parasitics`` alone
+     - 41.4 MB
+     - 0
+     - (as E3c)
+
+So neither the router nor the hold and release of the nets changed the
+wires: ``extract_parasitics`` rewrites every wire of the database it reads
+into ordered paths and drops the patches. The ECO stage extracted at its
+start and, with new cells, wrote the database from that session. The
+release flow never did: ``eco.tcl`` then writes only ``swaps.txt``, and
+``eco_apply.tcl`` makes the swaps on the routed database in a session of
+its own.
+
+The fix (``flow/scripts/eco_extract.tcl``): the parasitics
+are extracted in a session of their own that writes no database, and
+``eco.tcl`` reads the SPEF for both corners. ``eco.tcl`` extracts again
+only after it has written the database.
+
+The stage's comparison of held wires now reads each wire's encoded data word
+by word, with the patches and with each via named, rather than the shapes
+along its paths. The special wiring that holds a net now includes its
+patches, which ``dbWirePathItr`` leaves out (``wire_shapes`` in
+``flow/scripts/eco_route.tcl``). On a bad input the comparison fails: run on
+F2's ``9_eco.odb`` before and after ``extract_parasitics`` in one session,
+it printed ``held-wire comparison: 61146 wires, 61146 changed after
+extract_parasitics``.
+
+E5 checked the release path with the fix: ``make eco FLOW_THREADS=3`` in a
+copy of F2's build folder, ``ECO_REROUTE=0``. Its SPEF equals F2's except
+the date line, its ``swaps.txt`` equals F2's (11 swaps), and its
+``9_eco.odb`` is byte-identical to F2's. F2's and F3's figures therefore
+stand for the fixed stage.
+
+E4 ran ``make layout FLOW_THREADS=12 ECO_REROUTE=trial`` in a copy of F2's
+build folder with the fix, and then ``signoff run --only
+routing,drc,lvs,slack,electrical,parasitics,corners,equiv,antenna`` (run
+``e4``). The stage made E3's edit: 4 setup and 7 hold threshold swaps and
+43 hold cells (``HB4xp67_ASAP7_75t_R``, 4.39 um2 by the LEF), one for each
+of the 43 endpoints under the 8 ps margin (RSZ-0046). The resizer's own
+message reads ``Inserted 15 hold buffers`` (RSZ-0032), which E3's record
+took as the count; the layout's components hold 43 new cells. 180 nets were
+routed (484 violations after the first pass, 0 after the fifth, 7 min 24 s
+at 12 threads, peak 16.3 GB) and 61,009 held; stage 944 s. Of the final
+DEF's nets, 168 differ from F2's, all of them routed by the stage, and the
+DEF has 103,387 patches. Extracted setup +12.1 ps (SS), hold +8.1 ps (FF).
+
+Sign-off run ``e4``::
+
+    PASS  lvs          7 of 7 items passed, 259 s
+    PASS  equiv, electrical, parasitics, slack, corners
+    FAIL  drc          3 of 5 items passed, 774 s
+        fail rule/M2.S.6: 11 of 'Min. corner-to-corner spacing between two M2 : 20nm'
+        fail rule/M3.S.6: 21 of 'Min. corner-to-corner spacing between two M3 : 20nm'
+    FAIL  routing
+        fail rules/Corner_Spacing/M2: 17 ...: _002950_ and _006311_ at 97.261 65.781 um, ...
+        fail rules/Corner_Spacing/M3: 33 ...
+    figures: setup_slack_ns=0.012111 hold_slack_ns=0.008074
+    SIGNOFF FAIL peq_solver (not signed off): 6 passed; failed: routing, drc
+
+Each of the 50 ``routing`` markers lies between a net that the stage routed
+and one that it held, and each of the 32 ``drc`` markers between such a
+pair's shapes (a script read the shapes of the final database within 30 nm
+of each marker). The router reported none of them: it does not hold its
+new wires to the corner-to-corner spacing of held wires, which are special
+wiring while it routes.
+
+The router's checker (``drt::check_drc``) on E4's database, in the box of
+the 168 changed nets, took 184 s at 12 threads and gave 590 markers. 52
+are Corner Spacing between a changed net and another net. 17 lie on one
+changed net alone, 471 on one held net alone, and 49 between two held
+nets; those last two kinds lie where nothing was rerouted, so they come
+with the routed database as the router left it, and sign-off's ``routing``
+check did not count them.
+
+E4b to E4d: rounds of route and check
+-------------------------------------
+
+E4b ran the stage with rounds in one session. After each route it ran the
+router's checker in the box of every net routed so far, and a marker
+between a routed net and another net sent both nets to the next round. The
+first route was E4's. The checker, run in the same session just after that
+route, gave 2 markers where a new session had given 52 on the same routing,
+and the second ``detailed_route`` of the session stopped at 40% of its
+first pass with ``[ERROR DRT-0053] updateGCWorker cannot find frNet in
+DRWorker``, at a peak of 36.9 GB.
+
+E4c ran each round in a session of its own (check, then route). Its check
+after the first route found the 52 markers, and sent 78 nets to round 2.
+The route that followed in the same session met 1,059 violations at 80% of
+its first pass after 19 minutes, at 28.8 GB (peak 33.0 GB), where the first
+route had met 484 after its whole first pass in 3.5 minutes at 16.8 GB.
+E4c was stopped there. The router and its checker keep state from one call
+to the next, so neither serves after the other in one session.
+
+The stage now runs the checker and each further route in sessions of their
+own (``flow/scripts/eco_round.tcl``, ``ECO_STEP=check`` and ``route``), and
+``make`` runs them one after another. ``eco.tcl`` makes the edit, writes
+every held wire to ``held_wires.txt``, routes the changed nets once and
+writes the database. A check session reads that database and runs the
+checker in the box of the nets routed so far; it writes no database. With
+no marker it ends the stage: it compares every held wire word by word with
+``held_wires.txt``, looks for open nets and antenna violations, extracts and
+prints the slack. Otherwise it lists both nets of each marker, and a route
+session routes them again with every other net held, where the router sees
+them as normal nets; a clock net or a net with a non-default rule keeps its
+wire. The stage stops with an error when markers remain after
+``ECO_ROUNDS`` routes (4), or when a marker names only nets that keep their
+wires. ``ECO_REROUTE=1`` runs it; the value ``trial`` is gone.
+
+E4d is ``make layout FLOW_THREADS=12 ECO_REROUTE=1`` in the copy of F2's
+build folder, with the stage as described. It made E4's edit, and the
+rounds went so, each check in the box of every net routed so far:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Round
+     - Nets routed
+     - Router, first pass to end
+     - Route time, peak
+     - Checker's markers after it
+   * - 1 (``eco.tcl``)
+     - 180
+     - 0 violations at the end
+     - 9 min 22 s, 15.9 GB
+     - 52
+   * - 2
+     - 78
+     - 492, 29, 29, 0
+     - 6 min 47 s, 10.8 GB
+     - 41
+   * - 3
+     - 57
+     - 0 at the end
+     - 4 min 36 s, 11.0 GB
+     - 36
+   * - 4
+     - 48
+     - 0 at the end
+     - 5 min 23 s, 9.5 GB
+     - 35
+
+The stage then stopped after 58 minutes with ``Error: eco_round.tcl, 70
+ECO route: 35 checker markers remain after 4 rounds; see
+build/flow/reports/eco/eco_check_4.rpt``. Of the 35, 33 are Corner
+Spacing (20 on M3, 13 on M2) and 2 Lef58EolKeepOut; 3 name a clock net.
+The markers fall by a few in each round: a held net routed again for a
+marker keeps its corner spacing to the nets routed with it, but meets held
+wires of its own. Routing both sides therefore moves most markers rather
+than removing them, and more rounds would not end clean at this rate.
+
+So ``ECO_REROUTE=1`` now ends with an error that names the remaining
+markers and their report, and the held wires, their patches and the GDS
+are no longer at fault. What is still missing is a router that keeps the
+corner spacing of held wires. Not tried, as next steps: holding the
+neighbours as obstructions rather than special wiring, and routing every
+net whose wire lies within a few tracks of a changed net's guides in the
+first round.
+
+Not tried: a functional ECO (new logic from changed RTL), and an edit large
+enough that held wires leave the router no way through; the stage would
+then stop with its violation count.

@@ -1,5 +1,6 @@
 # Timing ECO on the routed database, with extracted parasitics at both corners
 #
+# The parasitics come from eco_extract.tcl's session, since extraction rewrites the wires.
 # This session decides the repairs. By default it changes only cells' threshold flavours and
 # writes them to swaps.txt in the stage's reports, and eco_apply.tcl makes the swaps on the
 # routed database in a session of its own. Swaps made by the resizer in this session left 44
@@ -45,15 +46,17 @@ close $out
 read_guides $guide_file
 set_routing_layers -signal M2-M7 -clock M4-M7
 
-proc extract {spef} {
-  extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
-  write_spef $spef
+# The routed database's parasitics come from eco_extract.tcl's session: extraction here
+# would rewrite every wire without its patches, and this session writes the database when it
+# reroutes. The one extraction model serves both corners.
+proc read_parasitics {spef} {
+  if {![file exists $spef]} { error "ECO: $spef is missing: eco_extract.tcl wrote no parasitics" }
   foreach corner {slow fast} {
     read_spef -corner $corner $spef
   }
 }
 
-extract $reports/before.spef
+read_parasitics $reports/before.spef
 slack_summary "Before ECO"
 set setup_slack [sta::worst_slack_cmd max]
 set hold_slack [sta::worst_slack_cmd min]
@@ -252,7 +255,7 @@ if {[sta::time_sta_ui $hold_slack] < $::eco_hold_margin} {
 }
 
 # Repairs that need new wires
-# Hold buffers, port buffers, tie copies and resized cells need wires. With ECO_REROUTE=trial
+# Hold buffers, port buffers, tie copies and resized cells need wires. With ECO_REROUTE=1
 # they are made here and only their nets are routed, every other wire held as it is
 # (eco_route.tcl, runs/eco_trials.rst). By default the stage keeps every wire and reports
 # what is left.
@@ -264,12 +267,8 @@ if {![info exists ::env(ECO_REROUTE)] || $::env(ECO_REROUTE) in {0 ""}} {
   exit
 }
 
-# Sign-off run e3 on trial E3's layout found Min_Area, V1 enclosure and GDS misses on held
-# nets that this stage's own checks did not see (runs/eco_trials.rst). Until that is found,
-# the reroute runs only as a trial.
-if {$::env(ECO_REROUTE) ne "trial"} {
-  error "ECO_REROUTE=$::env(ECO_REROUTE): the reroute left held nets unclean in trial E3\
-    (runs/eco_trials.rst); set ECO_REROUTE=trial to run it as a trial"
+if {$::env(ECO_REROUTE) ne "1"} {
+  error "ECO_REROUTE=$::env(ECO_REROUTE): 0 makes threshold swaps only, 1 also adds and resizes cells"
 }
 
 # Fill comes out so that new cells can be placed, and goes back ahead of routing.
@@ -375,64 +374,31 @@ filler_placement {DECAPx10_ASAP7_75t_* DECAPx6_ASAP7_75t_* DECAPx4_ASAP7_75t_* D
   DECAPx1_ASAP7_75t_* FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}
 check_placement -verbose
 
-# Every other routed net is held (eco_route.tcl), and its wire is compared afterwards. A
-# net that has lost its wire is routed: the resizer's swaps in this session remove the
-# wires of the swapped cells' nets (31 nets for 11 swaps in trial E3).
-set kept {}
+# Every other routed net is held (eco_route.tcl), and its wire is written out here to be
+# compared at the end (eco_round.tcl). A net that has lost its wire is routed: the
+# resizer's swaps in this session remove the wires of the swapped cells' nets (31 nets for
+# 11 swaps in trial E3).
 set unwired 0
+set vias [via_names $block]
+set out [open $reports/held_wires.txt w]
 foreach net [$block getNets] {
   if {[$net getSigType] in {POWER GROUND} || [$net isSpecial] || [dict exists $rerouted [$net getName]]} continue
   if {[$net getWire] ne "NULL"} {
-    dict set kept [$net getName] [wire_text $net]
+    puts $out "[$net getName]\t[wire_text $net $vias]"
   } elseif {[llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
     dict set rerouted [$net getName] $net
     incr unwired
   }
 }
+close $out
 puts "ECO route: $unwired nets without a wire after the repair are routed too"
-set held [hold_nets $block $rerouted]
-puts "ECO route: [llength $held] routed nets held"
 global_connect
-clear_access_points $block
-file delete $reports/eco_drc.rpt
-detailed_route -output_drc $reports/eco_drc.rpt -droute_end_iter 64 -verbose 1
-release_nets $held
 
-# The stage ends routed clean or stops here with the cause.
-set moved 0
-# A held wire is compared as the set of its shapes.
-dict for {name text} $kept {
-  set after [wire_text [$block findNet $name]]
-  if {$after eq $text} continue
-  set old_shapes [lsort -unique [split $text ";"]]
-  set new_shapes [lsort -unique [split $after ";"]]
-  if {$old_shapes eq $new_shapes} continue
-  incr moved
-  puts "ECO route: wire of held net $name changed"
-  if {$moved <= 3} {
-    foreach shape $old_shapes { if {$shape ni $new_shapes} { puts "  lost: $shape" } }
-    foreach shape $new_shapes { if {$shape ni $old_shapes} { puts "  new: $shape" } }
-  }
-}
-set open {}
-dict for {name net} $rerouted {
-  set pins [expr {[llength [$net getITerms]] + [llength [$net getBTerms]]}]
-  if {$pins > 1 && [$net getWire] eq "NULL"} { lappend open $name }
-}
-lassign [drc_summary $reports/eco_drc.rpt] counts examples
-set violations 0
-dict for {kind count} $counts { incr violations $count }
-puts "ECO route: [dict size $rerouted] nets routed, $violations violations, [llength $open] nets\
-  without a wire, $moved held wires changed"
-if {$violations > 0 || [llength $open] > 0 || $moved > 0} {
-  dict for {kind count} $counts { puts "  $count $kind" }
-  foreach line $examples { puts "  $line" }
-  error "ECO route: not clean ($violations violations, [llength $open] open nets: [lrange $open 0 9],\
-    $moved held wires changed); see $reports/eco_drc.rpt"
-}
-check_antennas -report_file $reports/antenna.rpt
-
-extract $reports/after.spef
-slack_summary "After ECO"
-
+# Round 1. The router's checker, and any further round, each run in a session of their own
+# (eco_round.tcl): in this session, after the route, the checker gave 2 markers where a
+# new session gave 52 on the same routing, and a second detailed_route stopped with
+# DRT-0053 at 36.9 GB (trial E4b, runs/eco_trials.rst).
+lassign [route_nets $block $rerouted $reports/eco_drc_1.rpt] counts examples
+route_errors $counts $examples $reports/eco_drc_1.rpt
+write_net_list $rerouted $reports/eco_nets.txt
 write_db $::env(STAGE_OUT)

@@ -26,8 +26,11 @@ levels, faults, record` (`record` writes the figures rather than comparing
 them), with `own checks: 9 passed, 0 failed`. Its layout figures, ECO swaps
 and views equal F2's: the LEF and both Liberty files it built are byte for
 byte the committed ones (`runs/f3_clean_checkout.rst`). `runs/signoff.csv`
-holds F3's figures. Commits after 70a03ad change only the `ECO_REROUTE`
-path of the ECO stage, which the release flow does not use, and the records.
+holds F3's figures. Commits after 70a03ad change the ECO stage and the
+records. The stage now extracts in a session of its own; on F2's routed
+database it gave F2's swaps and a byte-identical `9_eco.odb` (trial E5,
+`runs/eco_trials.rst`). Its other changes lie on the `ECO_REROUTE=1` path,
+which the release flow does not use.
 
 ## Targets and results
 
@@ -75,21 +78,22 @@ review or a failing test.
 
 Open (`runs/f1_f2_release.rst`, `runs/eco_trials.rst`):
 
-- An ECO that adds cells on the routed database is not yet usable for a
-  release. It runs only with `ECO_REROUTE=trial` (1 before this change), and has been run once, as
-  trial E3 on F2's routed database (`runs/eco_trials.rst`). It routes only the changed nets and
-  holds every other wire as fixed special wiring. In E3c it inserted 15
-  hold buffers and rerouted 180 nets in 7 minutes. The router reported 0
-  violations, and all 61,009 held wires came back unchanged. Extracted
-  hold went from +2.1 ps (swaps only) to +8.1 ps, and setup was +12.1 ps.
-  Sign-off failed on E3's layout (run `e3`). `routing` found 20,957 M2
-  Min_Area misses, `drc` found 23,103 V1 enclosure misses, and `lvs`
-  found 9 M2 pieces missing from the GDS. These misses are on nets that
-  the ECO did not change, so the held wires do not come back as they were.
-  The stage's own comparison missed this. It does not read a wire's patch
-  rectangles or what its vias are made of. The cause has not been tested.
-  The release flow keeps threshold swaps only. The cause of C3's 700,526
-  violations was not found.
+- An ECO that adds cells on the routed database does not yet end clean.
+  With `ECO_REROUTE=1` the ECO stage adds and resizes cells and routes only
+  their nets, holding every other wire as fixed special wiring
+  (`runs/eco_trials.rst`). Trial E3's held wires came back without their
+  patch rectangles, because `extract_parasitics` rewrites every wire of the
+  database it reads; the stage now extracts in a session that writes no
+  database (trial E4). E4 then failed sign-off only on corner-to-corner
+  spacing (50 `routing` and 32 `drc` markers), each between a routed net
+  and a held one: the router does not hold its new wires to the corner
+  spacing of held wires. The stage now checks the routed nets with the
+  router's checker and routes both nets of each marker again, in rounds.
+  In trial E4d the markers went from 52 to 41, 36 and 35 in four rounds,
+  and the stage stopped with an error that names them. The release flow makes threshold
+  swaps only (`ECO_REROUTE=0`); with the stage's fixes it gives F2's
+  database byte for byte (trial E5). The cause of C3's 700,526 violations
+  was not found.
 - One drawn mutant survives (`window_length[11]` in the noise count), which
   no input can show (`doc/verification.rst`).
 - From a random start the accumulator's port-ownership assertions can fire
