@@ -1,7 +1,7 @@
 ECO trials on the routed database
 =================================
 
-Trials E1 and E2 ran on run D3's routed database; T1, E3, E4 and E5 on run
+Trials E1 and E2 ran on run D3's routed database; T1 and E3 to E6 on run
 F2's.
 
 The ECO stage made threshold swaps only, because in run C3 the detailed
@@ -361,10 +361,22 @@ than removing them, and more rounds would not end clean at this rate.
 So ``ECO_REROUTE=1`` now ends with an error that names the remaining
 markers and their report, and the held wires, their patches and the GDS
 are no longer at fault. What is still missing is a router that keeps the
-corner spacing of held wires. Not tried, as next steps: holding the
-neighbours as obstructions rather than special wiring, and routing every
-net whose wire lies within a few tracks of a changed net's guides in the
-first round.
+corner spacing of held wires.
+
+E6 held the neighbours as obstructions rather than special wiring, in a
+script kept outside the repository. On E4c's first-round database it took
+the 78 nets of the 52 markers, as E4d's round 2 did, and turned every other
+routed net's shapes (patches and via boxes included) into 2,491,108
+obstructions, at 7 threads. The router met 865 violations after its first
+pass (297 eolKeepOut on M2, 35 Short on M2, 43 on M3 and more), then 23,
+22, 21 and 21 over the next passes, at 21.4 GB: 17 eolKeepOut, 2 Metal
+Spacing and 2 Short on M2 in the last. Why the end-of-line misses stay
+against obstructions was not found.
+E6 was stopped after 11 passes, and its result was not checked.
+
+Not tried, as a next step: routing in the first round every net whose wire
+lies within a few tracks of a changed net's guides, so that a changed net
+meets only nets that the router sees as normal nets.
 
 Not tried: a functional ECO (new logic from changed RTL), and an edit large
 enough that held wires leave the router no way through; the stage would
