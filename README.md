@@ -90,7 +90,9 @@ Open (`runs/f1_f2_release.rst`, `runs/eco_trials.rst`):
   spacing of held wires. The stage now checks the routed nets with the
   router's checker and routes both nets of each marker again, in rounds.
   In trial E4d the markers went from 52 to 41, 36 and 35 in four rounds,
-  and the stage stopped with an error that names them. The release flow makes threshold
+  and the stage stopped with an error that names them. Holding the
+  neighbours as obstructions instead (trial E6) left the router at 21
+  violations. The release flow makes threshold
   swaps only (`ECO_REROUTE=0`); with the stage's fixes it gives F2's
   database byte for byte (trial E5). The cause of C3's 700,526 violations
   was not found.
