@@ -84,6 +84,7 @@ flow-stitch: flow-global
 # Placed timing in each mode, picture and congestion
 FLOW_SDC_FILES = flow/constraints/peq_solver.sdc flow/constraints/func.sdc flow/constraints/shift.sdc
 flow-report: flow-stitch
+	@test -n "$(PYTHON_EXE)" || { echo "report: PYTHON_EXE is not set (a Python with the klayout module)"; exit 1; }
 	$(call flow_stage,report,$(FLOW_SCRIPTS)/report.tcl $(FLOW_SCRIPTS)/layout_image.py $(FLOW_COMMON) $(FLOW_SDC_FILES) $(FLOW_DIR)/5_place.odb,,$(FLOW_DIR)/reports/func/summary.rpt,\
 	  $(call flow_openroad,report.tcl,$(FLOW_DIR)/5_place.odb,,FLOW_MODE=func FLOW_SDC=flow/constraints/func.sdc STAGE_REPORTS=$(FLOW_DIR)/reports/func) && \
 	  $(call flow_openroad,report.tcl,$(FLOW_DIR)/5_place.odb,,FLOW_MODE=shift FLOW_SDC=flow/constraints/shift.sdc STAGE_REPORTS=$(FLOW_DIR)/reports/shift) && \
@@ -211,6 +212,7 @@ views: views-files views-lef views-netlist views-liberty views-sdc
 
 # The views against the routed block: Liberty arcs at SS and FF, LEF pins and layers
 views-check: views
+	@test -n "$(PYTHON_EXE)" || { echo "views-check: PYTHON_EXE is not set (a Python with the klayout module)"; exit 1; }
 	$(PYTHON_EXE) scripts/check_views.py --views $(VIEWS_DIR) --db $(VIEWS_DB) --spef $(VIEWS_SPEF) \
 	  --threads $(FLOW_THREADS)
 

@@ -147,7 +147,10 @@ scanshift`.
 
 Tools needed: the `signoff` command (the project's sign-off), OpenROAD-flow-
 scripts with OpenROAD, Yosys (read_slang built in) and KLayout, Verilator,
-Icarus Verilog, Python 3 with pytest, and the ASAP7 platform of ORFS.
+Icarus Verilog, Python 3 with pytest, and the ASAP7 platform of ORFS. The
+flow takes `FLOW_HOME` (the ORFS `flow` folder) and `PYTHON_EXE` (a Python
+with the `klayout` module) from the environment, and stops naming either
+when it is not set.
 `build/` is created by the flow and never committed.
 
 ## Repository
