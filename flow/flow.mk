@@ -125,24 +125,19 @@ route: grt
 
 # Timing ECO on the routed database: eco_extract.tcl extracts its parasitics in a session that
 # writes no database, eco.tcl chooses threshold swaps, eco_apply.tcl makes them.
-# ECO_REROUTE = 1 lets eco.tcl also add and resize cells, and route their nets alone
-# (eco_route.tcl, runs/eco_trials.rst).
+# ECO_REROUTE = 1 lets eco.tcl also add and resize cells; it then removes every signal
+# wire and writes 9_eco_edit.odb, detail_route.tcl routes the block again from its guides,
+# and eco_check.tcl ends the stage routed clean or stops with the cause
+# (runs/eco_trials.rst).
 ECO_REROUTE ?= 0
-# The most routes of the changed nets, the first one included (eco_round.tcl)
-ECO_ROUNDS ?= 4
 eco: route
-	$(call flow_stage,eco,$(FLOW_SCRIPTS)/eco_extract.tcl $(FLOW_SCRIPTS)/eco.tcl $(FLOW_SCRIPTS)/eco_route.tcl $(FLOW_SCRIPTS)/eco_round.tcl $(FLOW_SCRIPTS)/eco_apply.tcl $(FLOW_LATE) $(FLOW_DIR)/8_route.odb,ECO_REROUTE=$(ECO_REROUTE) ECO_ROUNDS=$(ECO_ROUNDS),$(FLOW_DIR)/9_eco.odb,\
-	  rm -f $(FLOW_DIR)/9_eco.odb $(FLOW_DIR)/reports/eco/eco_clean && \
+	$(call flow_stage,eco,$(FLOW_SCRIPTS)/eco_extract.tcl $(FLOW_SCRIPTS)/eco.tcl $(FLOW_SCRIPTS)/detail_route.tcl $(FLOW_SCRIPTS)/eco_check.tcl $(FLOW_SCRIPTS)/eco_apply.tcl $(FLOW_LATE) $(FLOW_DIR)/8_route.odb,ECO_REROUTE=$(ECO_REROUTE),$(FLOW_DIR)/9_eco.odb,\
+	  rm -f $(FLOW_DIR)/9_eco.odb $(FLOW_DIR)/9_eco_edit.odb && \
 	  $(call flow_openroad,eco_extract.tcl,$(FLOW_DIR)/8_route.odb,,STAGE_REPORTS=$(FLOW_DIR)/reports/eco) && \
-	  $(call flow_openroad,eco.tcl,$(FLOW_DIR)/8_route.odb,$(FLOW_DIR)/9_eco.odb,$(FLOW_BOTH) STAGE_REPORTS=$(FLOW_DIR)/reports/eco ECO_REROUTE=$(ECO_REROUTE)) && \
+	  $(call flow_openroad,eco.tcl,$(FLOW_DIR)/8_route.odb,$(FLOW_DIR)/9_eco_edit.odb,$(FLOW_BOTH) STAGE_REPORTS=$(FLOW_DIR)/reports/eco ECO_REROUTE=$(ECO_REROUTE)) && \
 	  if [ "$(ECO_REROUTE)" = 1 ]; then \
-	    round=2; \
-	    while true; do \
-	      $(call flow_openroad,eco_round.tcl,$(FLOW_DIR)/9_eco.odb,,$(FLOW_BOTH) STAGE_REPORTS=$(FLOW_DIR)/reports/eco ECO_STEP=check ECO_ROUND=$$round ECO_ROUNDS=$(ECO_ROUNDS)) || exit 1; \
-	      [ -f $(FLOW_DIR)/reports/eco/eco_clean ] && break; \
-	      $(call flow_openroad,eco_round.tcl,$(FLOW_DIR)/9_eco.odb,$(FLOW_DIR)/9_eco.odb,$(FLOW_BOTH) STAGE_REPORTS=$(FLOW_DIR)/reports/eco ECO_STEP=route ECO_ROUND=$$round ECO_ROUNDS=$(ECO_ROUNDS)) || exit 1; \
-	      round=$$((round + 1)); \
-	    done; \
+	    $(call flow_openroad,detail_route.tcl,$(FLOW_DIR)/9_eco_edit.odb,$(FLOW_DIR)/9_eco.odb,STAGE_REPORTS=$(FLOW_DIR)/reports/eco) && \
+	    $(call flow_openroad,eco_check.tcl,$(FLOW_DIR)/9_eco.odb,,$(FLOW_BOTH) STAGE_REPORTS=$(FLOW_DIR)/reports/eco) || exit 1; \
 	  fi && \
 	  $(call flow_openroad,eco_apply.tcl,$(FLOW_DIR)/8_route.odb,$(FLOW_DIR)/9_eco.odb,STAGE_REPORTS=$(FLOW_DIR)/reports/eco ECO_REROUTE=$(ECO_REROUTE)))
 

@@ -256,9 +256,8 @@ if {[sta::time_sta_ui $hold_slack] < $::eco_hold_margin} {
 
 # Repairs that need new wires
 # Hold buffers, port buffers, tie copies and resized cells need wires. With ECO_REROUTE=1
-# they are made here and only their nets are routed, every other wire held as it is
-# (eco_route.tcl, runs/eco_trials.rst). By default the stage keeps every wire and reports
-# what is left.
+# they are made here and the block is routed again (below). By default the stage keeps
+# every wire and reports what is left.
 if {![info exists ::env(ECO_REROUTE)] || $::env(ECO_REROUTE) in {0 ""}} {
   puts "ECO: threshold swaps only; not repaired: [llength $shared_ties] shared tie cells,\
     [llength $bare_inputs] unbuffered input ports, and any hold miss below"
@@ -323,82 +322,37 @@ foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
 
-# A threshold swap keeps the footprint. Any other change of cell, and every new or moved
-# cell, has its nets rerouted.
-proc footprint {master} {
-  regsub {_ASAP7_75t_(R|L|SL)$} $master {} base
-  return $base
-}
-set rerouted {}
-set boxes {}
+# The edit, counted for the log
 set added 0
 set swapped 0
+set moved 0
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  set master [[$inst getMaster] getName]
-  if {[dict exists $before $name]} {
-    lassign [dict get $before $name] x y old_master
-    if {$old_master ne $master} { incr swapped }
-    if {[list $x $y] eq [$inst getLocation] && [footprint $old_master] eq [footprint $master]} continue
-  } else {
+  if {![dict exists $before $name]} {
     incr added
+    continue
   }
-  set box [$inst getBBox]
-  lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
-      dict set rerouted [$net getName] $net
-    }
-  }
+  lassign [dict get $before $name] x y old_master
+  if {$old_master ne [[$inst getMaster] getName]} { incr swapped }
+  if {[list $x $y] ne [$inst getLocation]} { incr moved }
 }
 global_route -end_incremental
-set changed [dict size $rerouted]
 
-# Wires on M1 and M2 over a changed cell can block its pins, so their nets are rerouted
-# too; clock nets keep their wires.
-source $::env(FLOW_SCRIPTS)/eco_route.tcl
-dict for {name net} [nets_over_boxes $block $boxes {M1 M2}] {
-  if {[$net getSigType] ne "CLOCK" && [$net getNonDefaultRule] eq "NULL"} {
-    dict set rerouted $name $net
-  }
-}
-dict for {name net} $rerouted {
-  set wire [$net getWire]
-  if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
-}
-puts "ECO: $added cells added, $swapped swapped; [dict size $rerouted] nets to route,\
-  [expr {[dict size $rerouted] - $changed}] of them for wires over a changed cell"
-
-filler_placement {DECAPx10_ASAP7_75t_* DECAPx6_ASAP7_75t_* DECAPx4_ASAP7_75t_* DECAPx2_ASAP7_75t_*
-  DECAPx1_ASAP7_75t_* FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}
-check_placement -verbose
-
-# Every other routed net is held (eco_route.tcl), and its wire is written out here to be
-# compared at the end (eco_round.tcl). A net that has lost its wire is routed: the
-# resizer's swaps in this session remove the wires of the swapped cells' nets (31 nets for
-# 11 swaps in trial E3).
-set unwired 0
-set vias [via_names $block]
-set out [open $reports/held_wires.txt w]
+# Every signal wire goes, and the whole block is routed again from its guides by the route
+# stage's own script (detail_route.tcl, with the fill). Routing only the changed nets
+# around the other wires, held as fixed special wiring, left corner-to-corner spacing
+# misses against the held wires that the router neither avoids nor reports, and rounds
+# of rerouting both nets of each miss moved them rather than removed them (trials E4 and
+# E4d, runs/eco_trials.rst).
+set destroyed 0
 foreach net [$block getNets] {
-  if {[$net getSigType] in {POWER GROUND} || [$net isSpecial] || [dict exists $rerouted [$net getName]]} continue
-  if {[$net getWire] ne "NULL"} {
-    puts $out "[$net getName]\t[wire_text $net $vias]"
-  } elseif {[llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
-    dict set rerouted [$net getName] $net
-    incr unwired
+  if {[$net getSigType] in {POWER GROUND} || [$net isSpecial]} continue
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+    incr destroyed
   }
 }
-close $out
-puts "ECO route: $unwired nets without a wire after the repair are routed too"
-global_connect
-
-# Round 1. The router's checker, and any further round, each run in a session of their own
-# (eco_round.tcl): in this session, after the route, the checker gave 2 markers where a
-# new session gave 52 on the same routing, and a second detailed_route stopped with
-# DRT-0053 at 36.9 GB (trial E4b, runs/eco_trials.rst).
-lassign [route_nets $block $rerouted $reports/eco_drc_1.rpt] counts examples
-route_errors $counts $examples $reports/eco_drc_1.rpt
-write_net_list $rerouted $reports/eco_nets.txt
+puts "ECO: $added cells added, $swapped swapped, $moved moved; $destroyed wires removed, to be\
+  routed again from their guides"
 write_db $::env(STAGE_OUT)

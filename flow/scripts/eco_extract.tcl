@@ -4,7 +4,7 @@
 # drops the wires' patch rectangles: after it, F2's routed database wrote a DEF of 41 MB
 # against 75 MB, with none of its 103,331 RECT patches (trial E4, runs/eco_trials.rst).
 # A session that extracts therefore never writes the database. eco.tcl reads this SPEF for
-# both corners and writes the routed wires as they were.
+# both corners.
 
 read_db $::env(STAGE_IN)
 file mkdir $::env(STAGE_REPORTS)
