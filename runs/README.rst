@@ -346,6 +346,16 @@ named). "Not recorded" means that the run's record gives no figure.
      - 0 router violations in each round; checker markers 52, 41, 36, 35
      - not recorded
      - ``eco_trials.rst``
+   * - E7
+     - F2's routed database, ``make layout ECO_REROUTE=1``, whole block routed again from its guides
+     - ECO with 43 hold cells and 11 threshold swaps, every signal wire routed again, final, GDS; sign-off ``e7`` in part
+     - +11.3 (sign-off ``e7``)
+     - 0 (sign-off ``e7``)
+     - +6.8 (sign-off ``e7``, FF)
+     - not printed by the incremental global route
+     - 0 router violations, 0 antenna; sign-off ``routing``, ``drc`` and ``lvs`` passed
+     - 8,566.6 (sign-off run ``e7b``)
+     - ``eco_trials.rst``
 
 Sign-off runs
 -------------
@@ -417,3 +427,11 @@ Sign-off runs
      - 49473b3 with the extraction session (``eco_extract.tcl``) added, on E4's final database
      - routing, drc, lvs, slack, electrical, parasitics, corners, equiv, antenna
      - failed: 6 passed; failed: routing, drc (corner spacing only); antenna not applicable (``eco_trials.rst``)
+   * - ``e7``
+     - 5d4f159's ECO stage less the check's clock-tree mark, on E7's final database
+     - routing, drc, lvs, slack, electrical, parasitics, corners, equiv, antenna
+     - partial: 8 passed; antenna not applicable (``eco_trials.rst``)
+   * - ``e7b``
+     - as ``e7``
+     - clocks, gatesim, power, ir, placement, structure, grid, macros
+     - partial: 8 passed (``eco_trials.rst``)

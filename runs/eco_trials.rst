@@ -1,8 +1,10 @@
 ECO trials on the routed database
 =================================
 
-Trials E1 and E2 ran on run D3's routed database; T1 and E3 to E6 on run
-F2's.
+Trials E1 and E2 ran on run D3's routed database; T1 and E3 to E7 on run
+F2's. E7 is the ECO stage as it stands (``ECO_REROUTE=1``): it routes the
+whole block again after the edit, and its layout passed sign-off's layout
+and timing checks.
 
 The ECO stage made threshold swaps only, because in run C3 the detailed
 route after an ECO with new cells met 700,526 violations at 30% of its first
@@ -81,12 +83,12 @@ T1: routing the changed nets alone
 E1 and E2 show why C3's count could not be read quickly: ``detailed_route``
 on a routed database routes every net again from its guides. E2 held 22.3
 GB at 20% of the first pass after 18 minutes at 3 threads, for 24 new
-cells. The ECO stage now routes only the nets that the ECO changed
-(``flow/scripts/eco_route.tcl``). Every other routed net is held: its wire
-is detached, its shapes become fixed special wiring that the router routes
-around, and its guides are set aside. Afterwards each held net gets its
-own wire and guides back, and the stage compares every held wire with the
-one it had before.
+cells. From T1 to E4d the ECO stage routed only the nets that the ECO
+changed (``eco_route.tcl``, removed with E7). Every other routed net was
+held: its wire was detached, its shapes became fixed special wiring that the
+router routed around, and its guides were set aside. Afterwards each held
+net got its own wire and guides back, and the stage compared every held
+wire with the one it had before.
 
 T1 put one ``BUFx2`` on net ``_000001_`` of F2's ``9_eco.odb`` with scripts
 kept outside the repository, at 4 threads. Its steps, each run to the end:
@@ -150,7 +152,7 @@ ECO session remove the wires of the swapped cells' nets, as in C3, where
 they left 44 nets open. They were not in the rerouted set, since a swap
 keeps the footprint, but the router routed them because they had guides
 and no wire; the comparison took their new wires for changed held wires.
-The stage now routes every net that has no wire after the repair, and
+The stage then routed every net that had no wire after the repair, and
 counts them.
 
 E3's layout in sign-off
@@ -222,14 +224,13 @@ its own.
 
 The fix (``flow/scripts/eco_extract.tcl``): the parasitics
 are extracted in a session of their own that writes no database, and
-``eco.tcl`` reads the SPEF for both corners. ``eco.tcl`` extracts again
-only after it has written the database.
+``eco.tcl`` reads the SPEF for both corners.
 
-The stage's comparison of held wires now reads each wire's encoded data word
+The stage's comparison of held wires then read each wire's encoded data word
 by word, with the patches and with each via named, rather than the shapes
-along its paths. The special wiring that holds a net now includes its
+along its paths. The special wiring that held a net then included its
 patches, which ``dbWirePathItr`` leaves out (``wire_shapes`` in
-``flow/scripts/eco_route.tcl``). On a bad input the comparison fails: run on
+``eco_route.tcl``). On a bad input the comparison failed: run on
 F2's ``9_eco.odb`` before and after ``extract_parasitics`` in one session,
 it printed ``held-wire comparison: 61146 wires, 61146 changed after
 extract_parasitics``.
@@ -239,6 +240,10 @@ copy of F2's build folder, ``ECO_REROUTE=0``. Its SPEF equals F2's except
 the date line, its ``swaps.txt`` equals F2's (11 swaps), and its
 ``9_eco.odb`` is byte-identical to F2's. F2's and F3's figures therefore
 stand for the fixed stage.
+
+E5b repeated E5 with the stage of E7 below, whose threshold-swap path is
+unchanged: again F2's SPEF, F2's 11 swaps and a byte-identical
+``9_eco.odb`` (385 s at 3 threads).
 
 E4 ran ``make layout FLOW_THREADS=12 ECO_REROUTE=trial`` in a copy of F2's
 build folder with the fix, and then ``signoff run --only
@@ -301,23 +306,23 @@ route had met 484 after its whole first pass in 3.5 minutes at 16.8 GB.
 E4c was stopped there. The router and its checker keep state from one call
 to the next, so neither serves after the other in one session.
 
-The stage now runs the checker and each further route in sessions of their
-own (``flow/scripts/eco_round.tcl``, ``ECO_STEP=check`` and ``route``), and
-``make`` runs them one after another. ``eco.tcl`` makes the edit, writes
-every held wire to ``held_wires.txt``, routes the changed nets once and
-writes the database. A check session reads that database and runs the
-checker in the box of the nets routed so far; it writes no database. With
-no marker it ends the stage: it compares every held wire word by word with
-``held_wires.txt``, looks for open nets and antenna violations, extracts and
-prints the slack. Otherwise it lists both nets of each marker, and a route
-session routes them again with every other net held, where the router sees
-them as normal nets; a clock net or a net with a non-default rule keeps its
-wire. The stage stops with an error when markers remain after
-``ECO_ROUNDS`` routes (4), or when a marker names only nets that keep their
-wires. ``ECO_REROUTE=1`` runs it; the value ``trial`` is gone.
+The stage of commit c94c1e1 therefore ran the checker and each further
+route in sessions of their own (``eco_round.tcl``, ``ECO_STEP=check`` and
+``route``, since removed), one after another. ``eco.tcl`` made the edit,
+wrote every held wire to ``held_wires.txt``, routed the changed nets once and
+wrote the database. A check session read that database and ran the checker
+in the box of the nets routed so far; it wrote no database. With no marker
+it ended the stage: it compared every held wire word by word with
+``held_wires.txt``, looked for open nets and antenna violations, extracted
+and printed the slack. Otherwise it listed both nets of each marker, and a
+route session routed them again with every other net held, where the router
+saw them as normal nets; a clock net or a net with a non-default rule kept
+its wire. The stage stopped with an error when markers remained after
+``ECO_ROUNDS`` routes (4), or when a marker named only nets that kept their
+wires.
 
 E4d is ``make layout FLOW_THREADS=12 ECO_REROUTE=1`` in the copy of F2's
-build folder, with the stage as described. It made E4's edit, and the
+build folder, with that stage. It made E4's edit, and the
 rounds went so, each check in the box of every net routed so far:
 
 .. list-table::
@@ -358,9 +363,9 @@ marker keeps its corner spacing to the nets routed with it, but meets held
 wires of its own. Routing both sides therefore moves most markers rather
 than removing them, and more rounds would not end clean at this rate.
 
-So ``ECO_REROUTE=1`` now ends with an error that names the remaining
+So ``ECO_REROUTE=1`` ended with an error that named the remaining
 markers and their report, and the held wires, their patches and the GDS
-are no longer at fault. What is still missing is a router that keeps the
+were no longer at fault. What was missing is a router that keeps the
 corner spacing of held wires.
 
 E6 held the neighbours as obstructions rather than special wiring, in a
@@ -374,10 +379,113 @@ Spacing and 2 Short on M2 in the last. Why the end-of-line misses stay
 against obstructions was not found.
 E6 was stopped after 11 passes, and its result was not checked.
 
-Not tried, as a next step: routing in the first round every net whose wire
-lies within a few tracks of a changed net's guides, so that a changed net
-meets only nets that the router sees as normal nets.
+E7: the whole block routed again from its guides
+------------------------------------------------
 
-Not tried: a functional ECO (new logic from changed RTL), and an edit large
-enough that held wires leave the router no way through; the stage would
-then stop with its violation count.
+E4 to E6 held the wires of untouched nets, and the router then left corner
+spacing misses against them that it neither avoided nor reported.
+``signoff help closing`` (asap7) notes an ECO of 40 hold buffers whose
+route went clean once the wires of the nets it stopped on were destroyed
+too, and that destroying every wire and keeping the guides served as well.
+The stage now does the latter (commit 5d4f159):
+
+- ``eco.tcl`` makes the edit as before, ends the incremental global route,
+  which gives the new and changed nets their guides, removes every signal
+  wire and writes ``9_eco_edit.odb``.
+- ``detail_route.tcl``, the route stage's own script, places the fill and
+  routes the block from its guides into ``9_eco.odb``.
+- ``eco_check.tcl``, in a session that writes no database, reads the
+  router's last violation report, looks for nets without a wire and for
+  antenna violations, and stops with an error that names each count and
+  its report. When all are zero it extracts and prints the slack.
+
+``eco_round.tcl`` and ``eco_route.tcl``, with the held wires, the rounds
+and ``ECO_ROUNDS``, are gone. On bad inputs the new check stopped with
+``not clean: 581 router violations`` (E4d's database, with E4d's last
+checker report as the router's report) and with ``61189 nets without a
+wire`` (E7's ``9_eco_edit.odb``, before its route). Its antenna count was
+not seen to fail, since the kit has no antenna rules.
+
+E7 is ``make layout FLOW_THREADS=12 ECO_REROUTE=1`` in the copy of F2's
+build folder, with the stage as committed in 5d4f159 but for two edits
+made after E7 ran (the check's clock-tree mark below, and a comment in
+``eco_extract.tcl``), then ``signoff run --only
+routing,drc,lvs,slack,electrical,parasitics,corners,equiv,antenna`` (run
+``e7``). The edit was E4's: 4 setup and 7 hold threshold swaps and 43
+``HB4xp67`` hold cells; 61,072 wires were removed. The route against F2's
+own:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Route
+     - Violations after each pass
+     - Time at 12 threads, peak
+   * - F2's route stage
+     - 17,262; 2,155; 1,388; 63; 1; 1; 0
+     - 1 h 53 min, 27.1 GB
+   * - E7's ECO stage
+     - 17,121; 2,187; 1,538; 56; 1; 1; 0
+     - 1 h 48 min, 26.6 GB
+
+The stage took 7,281 s and ended ``ECO check: 0 router violations, 0 nets
+without a wire, 0 antenna violations``. Its slack print was wrong: the
+check read the constraints without marking the clock tree built, so the
+port delays referred to 0 ps rather than the mean clock arrival, and it
+printed -264.0 ps setup and -173.6 ps hold. The check now marks the tree
+as ``eco.tcl`` and ``final.tcl`` do; run again on E7's ``9_eco.odb`` it
+printed setup +11.3 ps (SS) and hold +6.8 ps (FF), as E7's final stage
+did.
+
+Sign-off run ``e7``::
+
+    PASS  equiv        6 of 6 items passed, 144 s
+    PASS  electrical   13 of 13 items passed, 276 s
+    PASS  parasitics   3 of 3 items passed, 282 s
+    PASS  slack        36 of 36 items passed, 284 s
+    PASS  corners      11 of 11 items passed, 284 s
+    PASS  lvs          7 of 7 items passed, 294 s
+    PASS  routing      6 of 6 items passed, 851 s
+    PASS  drc          3 of 3 items passed, 912 s
+            note: the deck ran on 80 of the die's 399 windows; --seed draws others
+    N/A   antenna      the kit has no antenna rules
+    figures: wire_length_um=3.6366e+05 period_ns=0.943 setup_slack_ns=0.011327 hold_slack_ns=0.006808
+    SIGNOFF PARTIAL peq_solver (not signed off): 8 passed; not applicable: antenna; not run: ...
+
+E7's layout thus passed every check that ``e4`` failed, with setup +11.3
+ps and hold +6.8 ps against F2's +12.0 and +2.1. The hold repair's 8 ps
+margin came out at 6.8 ps after the new route, 1.2 ps under it. ``drc``
+ran its deck on 80 of the die's 399 windows, as in F3's, E3's and E4's
+runs.
+
+A second partial run on the same database, ``e7b`` (``--only
+clocks,gatesim,power,ir,placement,structure,grid,macros``), passed all
+eight::
+
+    PASS  placement    4 of 4 items passed, 42 s
+    PASS  structure    7 of 7 items passed, 55 s
+    PASS  grid         7 of 7 items passed, 82 s
+    PASS  macros       15 of 15 items passed, 92 s
+    PASS  gatesim      16 of 16 items passed, 442 s
+    PASS  power        4 of 4 items passed, 480 s
+    PASS  ir           2 of 2 items passed, 643 s
+    PASS  clocks       16 of 16 items passed, 731 s
+    figures: die_area_um2=37323 core_area_um2=36492 cell_area_um2=8566.6 power_mw=49.147
+
+The cell area is F2's 8,562.24 um2 and the 43 hold cells' 4.39; IR drop
+VDD 0.94% and VSS 1.06%, port-register skew 39.8 ps. Neither partial run is
+a sign-off of E7, and the rest of sign-off was not run on it; the release
+stays F2's, whose flow makes threshold swaps only.
+
+.. image:: images/e7_routed.png
+   :width: 600
+
+An ECO with new cells therefore costs as much as the route stage, about
+two hours at 12 threads, against 16 minutes for E4's stage, which routed
+180 nets and did not end clean.
+
+Not tried: routing in the first round every net whose wire lies within a
+few tracks of a changed net's guides, which might have kept the stage's
+time near E4's; a functional ECO (new logic from changed RTL). The cause of
+C3's 700,526 violations was not found; E7, with every wire removed, did not
+meet it.

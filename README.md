@@ -27,10 +27,10 @@ them), with `own checks: 9 passed, 0 failed`. Its layout figures, ECO swaps
 and views equal F2's: the LEF and both Liberty files it built are byte for
 byte the committed ones (`runs/f3_clean_checkout.rst`). `runs/signoff.csv`
 holds F3's figures. Commits after 70a03ad change the ECO stage and the
-records. The stage now extracts in a session of its own; on F2's routed
-database it gave F2's swaps and a byte-identical `9_eco.odb` (trial E5,
-`runs/eco_trials.rst`). Its other changes lie on the `ECO_REROUTE=1` path,
-which the release flow does not use.
+records. On F2's routed database the stage as it stands gives F2's swaps and
+a byte-identical `9_eco.odb` (trials E5 and E5b, `runs/eco_trials.rst`); its
+other changes lie on the `ECO_REROUTE=1` path, which the release flow does
+not use.
 
 ## Targets and results
 
@@ -69,6 +69,21 @@ Liberty of the release are committed under `views/`, and sign-off's
 on F2 with the release bars, and every own check passes.
 `signoff --early` passes on the placed database in CI.
 
+**ECO with new cells.** With `ECO_REROUTE=1` the ECO stage adds and
+resizes cells as well as swapping thresholds, removes every signal wire and
+routes the block again from its guides with the route stage's script, and
+ends routed clean or stops with an error that names what is left
+(`flow/scripts/eco_check.tcl`). On F2's routed database, trial E7 added 43
+hold cells and made 11 swaps; the route ended with 0 violations in 1 h 48
+min at 12 threads, and sign-off run `e7` passed `routing`, `drc`, `lvs`,
+`slack`, `electrical`, `parasitics`, `corners` and `equiv` (setup +11.3
+ps, hold +6.8 ps), and run `e7b` passed `clocks`, `gatesim`, `power`, `ir`,
+`placement`, `structure`, `grid` and `macros`; the rest of sign-off was not
+run on E7. Routing only the changed nets around the others' held
+wires took 16 minutes but left corner-spacing misses that the router did
+not report (trials E3 to E6, `runs/eco_trials.rst`). The release flow
+makes threshold swaps only (`ECO_REROUTE=0`).
+
 **RTL freeze.** The RTL is frozen at commit ad37c7b, with the die at
 202.392 x 184.41 um and the core at 200.232 x 182.25 um. The freeze moved
 there from f2b54e0 for sign-off's `rtl` check, which found registers that
@@ -78,24 +93,9 @@ review or a failing test.
 
 Open (`runs/f1_f2_release.rst`, `runs/eco_trials.rst`):
 
-- An ECO that adds cells on the routed database does not yet end clean.
-  With `ECO_REROUTE=1` the ECO stage adds and resizes cells and routes only
-  their nets, holding every other wire as fixed special wiring
-  (`runs/eco_trials.rst`). Trial E3's held wires came back without their
-  patch rectangles, because `extract_parasitics` rewrites every wire of the
-  database it reads; the stage now extracts in a session that writes no
-  database (trial E4). E4 then failed sign-off only on corner-to-corner
-  spacing (50 `routing` and 32 `drc` markers), each between a routed net
-  and a held one: the router does not hold its new wires to the corner
-  spacing of held wires. The stage now checks the routed nets with the
-  router's checker and routes both nets of each marker again, in rounds.
-  In trial E4d the markers went from 52 to 41, 36 and 35 in four rounds,
-  and the stage stopped with an error that names them. Holding the
-  neighbours as obstructions instead (trial E6) left the router at 21
-  violations. The release flow makes threshold
-  swaps only (`ECO_REROUTE=0`); with the stage's fixes it gives F2's
-  database byte for byte (trial E5). The cause of C3's 700,526 violations
-  was not found.
+- The cause of run C3's 700,526 router violations after its ECO was not
+  found. The stage as it stands removes every signal wire before the route
+  and did not meet it (trial E7).
 - One drawn mutant survives (`window_length[11]` in the noise count), which
   no input can show (`doc/verification.rst`).
 - From a random start the accumulator's port-ownership assertions can fire
