@@ -238,18 +238,18 @@ module csr_block (
     end
 
     // Request and response toggles
-    // The core reset register is read here directly. It rises one core edge
-    // before the response toggle clears, so a reset is always seen no later
-    // than the cleared toggle, and a waiting access then ends with SLVERR.
+    // Every request sent to the core comes back answered, by the core or by
+    // its reset, so the answer agrees with what the core did.
     logic request_toggle;
     logic access_write;
     logic response_toggle;
     logic response_seen;
     logic response_arrived;
+    logic answer_error;
     logic core_answer;
 
     assign response_arrived = response_toggle ^ response_seen;
-    assign core_answer = waiting_core & (reset | response_arrived);
+    assign core_answer = waiting_core & response_arrived;
 
     always_ff @(posedge cfg_clk) begin
         response_seen <= response_toggle;
@@ -285,7 +285,7 @@ module csr_block (
                 csr_bvalid <= serve_local ? serve_write : access_write;
                 csr_rvalid <= serve_local ? ~serve_write : ~access_write;
                 response_error <= serve_local ? (local_error | (select_core & reset))
-                                              : (reset | core_access_error);
+                                              : answer_error;
             end else if (response_done) begin
                 csr_bvalid <= 1'b0;
                 csr_rvalid <= 1'b0;
@@ -308,7 +308,7 @@ module csr_block (
     always_ff @(posedge rdata_clk) begin
         if (serve_local) begin
             csr_rdata <= local_rdata;
-        end else if (reset | core_access_error) begin
+        end else if (answer_error) begin
             csr_rdata <= '0;
         end else begin
             csr_rdata <= core_access_rdata;
@@ -357,16 +357,24 @@ module csr_block (
 
     // Core side of the request
     // While either side is in reset the seen copy follows the toggle, so the
-    // toggle that a reset clears raises no request. The cfg reset register is
-    // read here one core edge before that toggle clears.
+    // toggle that a cfg reset clears raises no request. The cfg reset register
+    // is read here one core edge before that toggle clears.
     logic request_seen;
     logic request_arrived;
     logic access_pending;
     logic access_live;
     logic access_issue;
+    logic access_answered;
+    logic access_refused;
 
     assign request_arrived = request_toggle ^ request_seen;
     assign access_issue = request_arrived & ~access_pending & ~reset & ~cfg_reset;
+
+    // A core reset refuses a request that it meets unanswered, waiting or in
+    // progress. One answered on the reset's first edge keeps its answer.
+    assign access_answered = core_access_done & access_live & ~cfg_reset;
+    assign access_refused = reset & ~cfg_reset & ~core_access_done
+                          & (access_live | (request_arrived & ~access_pending));
 
     always_ff @(posedge clk) begin
         if (cfg_reset | ~access_pending) begin
@@ -376,14 +384,21 @@ module csr_block (
             core_access_valid <= 1'b0;
             access_pending <= 1'b0;
             access_live <= 1'b0;
-            response_toggle <= 1'b0;
         end else begin
             core_access_valid <= access_issue;
             access_pending <= (access_pending & ~core_access_done) | access_issue;
             access_live <= ((access_live & ~core_access_done) | access_issue) & ~cfg_reset;
-            if (core_access_done & access_live & ~cfg_reset) begin
-                response_toggle <= ~response_toggle;
-            end
+        end
+    end
+
+    // The answer survives a core reset, and only a cfg reset, which ends the
+    // access without a response, clears it.
+    always_ff @(posedge clk) begin
+        if (cfg_reset) begin
+            response_toggle <= 1'b0;
+        end else if (access_answered | access_refused) begin
+            response_toggle <= ~response_toggle;
+            answer_error <= access_refused | core_access_error;
         end
     end
 

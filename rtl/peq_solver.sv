@@ -230,6 +230,7 @@ module peq_solver #(
     probe_accumulator probe_accumulator (
         .clk(core_clk),
         .reset(reset),
+        .cfg_reset(cfg_reset),
         .scan_en(scan_en),
         .probe_tvalid(probe_tvalid),
         .probe_tready(probe_tready),

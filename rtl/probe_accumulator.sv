@@ -3,9 +3,12 @@
 // being written takes the previous sum from the bank's write data register instead of the stale read.
 // It also owns both banks' ports for the engine's load (read, then clear) and for the sweeps after a
 // core reset and after an abort, and drops beats up to a TLAST when it must find the start of a probe.
+// Whether a probe is open is kept through a core reset alone, so the rest of a probe that the reset
+// cut is dropped however the sender spaces its beats.
 module probe_accumulator (
   input  logic              clk,
   input  logic              reset,
+  input  logic              cfg_reset,
   input  logic              scan_en,
 
   input  logic              probe_tvalid,
@@ -75,6 +78,7 @@ module probe_accumulator (
   logic        beat_clk;
 
   wire beat_accept = probe_tvalid & probe_tready;
+  wire block_reset = reset & cfg_reset;
 
   clock_gate beat_gate (
     .clk        (clk),
@@ -231,7 +235,7 @@ module probe_accumulator (
       abort_tail_next = 1'b0;
     end
     if (reset_sweep_end) begin
-      resync_next = tvalid_seen;
+      resync_next = mid_probe | (stream_unknown & tvalid_seen);
     end
     if (abort_sweep_end) begin
       abort_tail_next = mid_probe;
@@ -242,13 +246,30 @@ module probe_accumulator (
     if (reset) begin
       resync <= 1'b0;
       abort_tail <= 1'b0;
-      mid_probe <= 1'b0;
     end
     else begin
       resync <= resync_next;
       abort_tail <= abort_tail_next;
-      if (beat_valid) begin
-        mid_probe <= ~beat_last;
+    end
+  end
+
+  // Open probe record
+  // A core reset alone leaves it, and a beat taken on the edge where the reset acts still counts.
+  // Both resets together clear it, as at power-up, and the stream's state is then unknown until
+  // the sweep ends, so a beat waiting there is taken for the rest of a cut probe.
+  logic stream_unknown;
+
+  always_ff @(posedge clk) begin
+    if (block_reset) begin
+      mid_probe <= 1'b0;
+      stream_unknown <= 1'b1;
+    end
+    else begin
+      if (beat_accept) begin
+        mid_probe <= ~probe_tlast;
+      end
+      if (reset_sweep_end) begin
+        stream_unknown <= 1'b0;
       end
     end
   end

@@ -589,8 +589,12 @@ module scheduler (
     logic response_now;
     logic response_clk;
 
+    // A twiddle write is answered on the edge that writes the table, and a read when its data
+    // returns.
     assign response_now = (core_access_valid & ~twiddle_accept & ~abort_hold)
-                        | (twiddle_waiting & twiddle_done) | abort_lost | abort_taken;
+                        | (twiddle_access & twiddle_write)
+                        | (twiddle_waiting & twiddle_done & ~twiddle_write)
+                        | abort_lost | abort_taken;
 
     always_ff @(posedge clk) begin
         if (reset) begin

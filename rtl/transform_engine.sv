@@ -450,7 +450,8 @@ module transform_engine #(
   assign engine_twiddle_address = (state == LOAD) ? twiddle_address_of(return_word) : twiddle_address_of(exponent[8:0]);
 
   assign twid_chip_enable = engine_twiddle_read | twiddle_access;
-  assign twid_write_enable = twiddle_access & twiddle_write;
+  // A host write lands on the edge that answers it, so a core reset stops both or neither
+  assign twid_write_enable = twiddle_access & twiddle_write & ~reset;
   assign twid_address = twiddle_access ? twiddle_index : engine_twiddle_address;
   assign twid_write_data = twiddle_wdata;
 
