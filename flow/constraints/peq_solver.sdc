@@ -25,10 +25,14 @@ set_timing_derate -late 1.05 -cell_delay
 set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late 1.05 -net_delay
 
-# The fakeram Liberty is typical only, so its arcs take 10% either way at every corner.
+# The fakeram Liberty is typical only, so at every corner its delay arcs take 10% either way
+# and its setup and hold times take 10% more. In OpenSTA -cell_delay scales the arcs only and
+# -cell_check the checks.
 foreach macro {fakeram7_2048x39 fakeram_256x128 fakeram7_256x32} {
   set_timing_derate -early 0.90 -cell_delay [get_lib_cells */$macro]
   set_timing_derate -late 1.10 -cell_delay [get_lib_cells */$macro]
+  set_timing_derate -early 1.10 -cell_check [get_lib_cells */$macro]
+  set_timing_derate -late 1.10 -cell_check [get_lib_cells */$macro]
 }
 
 # Drivers and loads
