@@ -108,7 +108,7 @@ power grid owns M8 and M9. The LEF therefore obstructs every metal layer
 from M1 to M9 over the whole outline, and the chip can route nothing across
 the block. It connects only to the pins: signal pins on M5 and M6 at the
 edges, and the VDD and VSS straps on M9, which run north to south, 1.6 um
-wide, one pair every 25 um.
+wide, one pair every 8.334 um.
 
 Around the block the chip should keep the rules that the block keeps around
 its own SRAMs: a placement halo of at least 2 um, and no channel narrower than

@@ -164,11 +164,9 @@ modem's current set on ``coef_in_*``, and the block sends the new set on
 ``coef_out_*`` while the current set is still arriving. ``SOLVE_DONE`` is set
 when the last beat of the new set has been accepted.
 
-A solve takes ``LAMBDA``, ``WINDOW`` and ``DENOISE`` when its load starts,
-which is when ``STARTED`` increments. The host writes a solve's settings
-after ``STARTED`` has counted the previous solve and before its own
-request's last probe has been summed. A value written later is used by the
-next solve.
+A solve uses the ``LAMBDA``, ``WINDOW`` and ``DENOISE`` settings that stand
+when its load starts (``STARTED`` increments). A write answered before then
+is used by it, and a later one by the next solve.
 
 A set has 1,024 beats, two coefficients a beat, subcarriers in ascending
 order. ``coef_out_tuser`` carries the modem ID and ``coef_out_tlast`` marks
@@ -185,7 +183,9 @@ Probe stream
    beat whose TUSER is not the head request's modem is accepted and dropped,
    and a dropped probe (counted at its TLAST) increments ``DROPPED`` and sets
    ``PROBE_DROPPED``. Beats dropped during a resync or after an abort are not
-   counted. Beats of the head modem are summed by subcarrier index.
+   counted. Beats of the head modem are summed by subcarrier index. Each
+   beat is summed or dropped by its own TUSER, and a probe counts for the
+   modem in its TLAST beat's TUSER.
    Several beats of one probe for the same subcarrier are all summed. A
    probe may cover any subset of the subcarriers, and subcarriers that no
    probe of the request covered are solved from zero.
@@ -202,17 +202,21 @@ Current set checks
      to and including the next TLAST.
 
    Each of these increments ``SET_ERRORS`` once for the set and sets
-   ``SET_ERROR``. The new set always has 1,024 beats.
+   ``SET_ERROR``. ``SET_ERRORS`` and ``SET_ERROR`` change at the end of the
+   set, when its last coefficient is compounded, so a W1C during the set
+   leaves ``SET_ERROR`` set. The new set always has 1,024 beats.
 
 Registers
 ---------
 
 The AXI4-Lite port is on ``cfg_clk`` with 12-bit byte addresses and 32-bit
-data. Registers are word aligned. A write with ``csr_wstrb`` other than
-``4'b1111``, and any access to an address not listed, completes with SLVERR
-and has no effect (reads then return zero). Reading a write-only register
-returns zero with OKAY, and a write to a read-only register is ignored with
-OKAY. Reserved bits read as zero.
+data. Registers are word aligned, and an address whose bits [1:0] are not
+zero is not listed. A write with ``csr_wstrb`` other than ``4'b1111``, and
+any access to an address not listed, completes with SLVERR and has no
+effect. Reading a write-only register returns zero with OKAY, and a write to
+a read-only register is ignored with OKAY. The strobe rule applies first. A
+read that completes with SLVERR returns zero. Reserved bits read as zero and
+are ignored on writes.
 
 .. list-table::
    :header-rows: 1
@@ -252,13 +256,16 @@ OKAY. Reserved bits read as zero.
      - RO
      - core
      - ``[4:0]`` queued requests, ``[8]`` engine busy, ``[9]`` resync,
-       ``[10]`` sweep, ``[11]`` accumulating
+       ``[10]`` sweep, ``[11]`` accumulating. ``[8]`` is high from a solve's
+       load start (``STARTED`` increments) to the end of its forward
+       transform.
    * - 0x024
      - ``HEAD``
      - RO
      - core
      - ``[7:0]`` head modem, ``[10:8]`` probe count, ``[14:12]`` probes
-       summed, ``[15]`` head valid, ``[23:16]`` head sequence number
+       summed, ``[15]`` head valid, ``[23:16]`` head sequence number. All
+       fields read zero while ``[15]`` is low.
    * - 0x028
      - ``PUSH``
      - WO
@@ -315,10 +322,13 @@ Abort
    ``ABORT`` removes the head request only if the written sequence number
    equals the head's. Otherwise, or with an empty queue, it completes with
    SLVERR and changes nothing. This keeps an abort from removing a later
-   request when the head completes just before the write arrives. If the
-   head was being accumulated, the rest of a probe in progress is accepted
-   and dropped up to its TLAST, and the bank is swept clear (2,048 cycles)
-   before any request uses it. The next request then starts in a clean bank.
+   request when the head completes just before the write arrives. A head is
+   being accumulated from when it is given a bank (``STATUS[11]`` high),
+   whether or not a beat has been summed. If the head was being accumulated,
+   the rest of any probe in progress, of whatever modem, is dropped up to its
+   TLAST and not counted in ``DROPPED``, and the bank is swept clear (2,048
+   cycles) before any request uses it. The next request then starts in a
+   clean bank.
 
    An abort of a head that is being accumulated waits 16 ``core_clk`` cycles
    before it answers. If the head's last probe has already been summed when
@@ -335,7 +345,8 @@ Twiddles
 Order of requests
    The slave serves one access at a time. Write address and write data may
    arrive in either order or together. When a read and a complete write are
-   waiting in the same cycle the write is served first. A core register
+   waiting in the same cycle the write is served first. A read is served
+   while a write waits for its other half. A core register
    access takes a few ``core_clk`` cycles to complete. A write to
    ``IRQ_STATUS`` that clears a bit in the cycle in which a new event of that
    bit arrives leaves the bit set.

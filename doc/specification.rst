@@ -330,10 +330,10 @@ coefficient streams on the east edge (M6), ``csr_*`` on the north edge (M5)
 and clocks, resets and scan on the south edge (M5). Signals route on M2 to
 M7 and the clock trees on M4 to M7. The grid has M1 and M2 followpins, M5
 and M6 straps at a 5.4 um pitch (M5 also over the SRAMs, onto their M4
-supply bars), M7 straps at 13.5 um for each rail, M8 straps at 27 um and M9
-straps at 25 um, with the block's supply pins on M9. The M2 rails join the
-M5 straps through stacked vias. From M5 up each layer connects only to the
-next one, because a stack from M5 to M8 leaves a 1.6 um pad on M6, over
+supply bars), M7 straps at 13.5 um for each rail, and M8 and M9 straps
+1.6 um wide with a VDD and VSS pair every 8.334 um, with the block's supply
+pins on M9. The M2 rails join the M5 straps through stacked vias. From M5
+up each layer connects only to the next one, because a stack from M5 to M8 leaves a 1.6 um pad on M6, over
 M6's width limit of 640 nm (M6.W.2 in the first whole sign-off run).
 
 Clock trees are built for ``core_clk`` and ``cfg_clk`` after placement,
