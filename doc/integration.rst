@@ -205,10 +205,11 @@ The block holds no coefficient set. It takes a beat of the current set on
 the current one. A MAC that sends a whole current set before it takes any of
 the new one stalls both streams. Sets leave in the order of their requests.
 
-The burst receiver must keep ``probe_tvalid`` high from the moment it raises
-it until the beat is accepted, as AXI4-Stream requires. After a core reset
-the block relies on this to find the start of a probe. It accepts at most one
-probe beat every two cycles.
+The block accepts at most one probe beat every two cycles. After a core
+reset alone it drops the rest of a probe that the reset cut, however the
+burst receiver spaces the beats. Across a reset of both domains together the
+receiver must be between probes or hold ``probe_tvalid`` high from a probe's
+first beat to its TLAST (see the interface specification, Resets).
 
 Power
 -----
@@ -398,9 +399,10 @@ They leave out:
 Because every output is driven from a register and every input enters a
 register or clock gate after a few gates, none of the port arcs passes
 through an SRAM. The SRAMs do bind inside the block. The fakeram Liberty has
-one typical view, which serves both corners with a 10% derate either way,
-so the slack of every path into or out of an SRAM, and with it the block's
-worst setup and hold in `Figures of run F2`_, is an estimate. So are the
+one typical view, which serves both corners with a 10% derate either way on
+its delay arcs and 10% added to its setup and hold times. The slack of every
+path into or out of an SRAM, and with it the block's worst setup and hold in
+`Figures of run F2`_, is therefore an estimate. So are the
 power, current and IR drop (see `Power`_). The GDS has no layout inside the
 SRAMs, so DRC and LVS do not see them.
 

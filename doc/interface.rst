@@ -375,18 +375,35 @@ the core registers (``STATUS``, ``HEAD``, ``IRQ_STATUS`` and the counters)
 and sweeps both banks, which takes 2,048 cycles with ``probe_tready`` low.
 The configuration registers and the twiddle table keep their values. An
 access to a core register while the core is in reset completes with SLVERR
-and has no effect, and so does an access that was waiting when the core
-reset began. The register block sees the core's reset state a few cycles
+and has no effect, and so does an access that the core had not answered
+when its reset began. An access that the core answered before then keeps
+its answer and its effect, even when the response reaches the host during
+the reset. A ``TWIDDLE`` write is answered in the cycle that writes the
+table. The register block sees the core's reset state a few cycles
 late, so an access that starts within 16 ``core_clk`` cycles after
 ``core_rst_n`` rises can also complete with SLVERR and no effect.
 
-After a core reset the accumulator must find the start of a probe. When its
-sweep ends, if ``probe_tvalid`` is high, the waiting beat is taken to belong
-to a probe that the reset cut, and beats are accepted and dropped up to and
-including the next TLAST (``STATUS[9]`` is high meanwhile, and
-``probe_tready`` can be high with an empty queue). Because an AXI4
-sender keeps TVALID high once raised, a sender that was in mid-probe is
-caught this way. If ``probe_tvalid`` is low, the next beat starts a probe.
+After a core reset the accumulator must find the start of a probe. It
+records whether a probe is open, that is whether the last beat it accepted
+had TLAST low, and a core reset alone leaves the record as it is. A beat
+accepted on the edge at which the reset acts is not summed but counts in
+the record. When the sweep ends with a probe open, beats are accepted and
+dropped up to and including the next TLAST and are not counted in
+``DROPPED`` (``STATUS[9]`` is high meanwhile, and ``probe_tready`` can be
+high with an empty queue). The sender may pause between beats, as
+AXI4-Stream allows. With no probe open, the next beat starts a probe, even
+when the sender raised it during the sweep. So after a core reset alone the
+block drops exactly the rest of the probe that the reset cut.
+
+Both resets together, as at power-up, clear the record, and the block then
+cannot know where the stream stands. When the sweep after such a reset
+ends, a beat that is waiting is taken for the rest of a cut probe and is
+dropped up to its TLAST, and with ``probe_tvalid`` low the next beat starts
+a probe. Across a reset of both domains the burst receiver must therefore
+be between probes, or hold TVALID high from the first beat of a probe to its
+TLAST. Otherwise a probe that it raises during the sweep is dropped whole
+and not counted, or the rest of a cut probe sent after a pause is summed as
+a probe.
 
 After a core reset the block also accepts and drops ``coef_in_*`` beats
 until its next ``coef_req_*`` handshake. The MAC must finish or drop every
