@@ -386,8 +386,8 @@ late, so an access that starts within 16 ``core_clk`` cycles after
 After a core reset the accumulator must find the start of a probe. It
 records whether a probe is open, that is whether the last beat it accepted
 had TLAST low, and a core reset alone leaves the record as it is. A beat
-accepted on the edge at which the reset acts is not summed but counts in
-the record. When the sweep ends with a probe open, beats are accepted and
+accepted on the edge at which the reset acts counts in the record too.
+When the sweep ends with a probe open, beats are accepted and
 dropped up to and including the next TLAST and are not counted in
 ``DROPPED`` (``STATUS[9]`` is high meanwhile, and ``probe_tready`` can be
 high with an empty queue). The sender may pause between beats, as
@@ -395,8 +395,9 @@ AXI4-Stream allows. With no probe open, the next beat starts a probe, even
 when the sender raised it during the sweep. So after a core reset alone the
 block drops exactly the rest of the probe that the reset cut.
 
-Both resets together, as at power-up, clear the record, and the block then
-cannot know where the stream stands. When the sweep after such a reset
+Both resets together (both domains in reset in one ``core_clk`` cycle), as
+at power-up, clear the record, and the block then cannot know where the
+stream stands. When the sweep after such a reset
 ends, a beat that is waiting is taken for the rest of a cut probe and is
 dropped up to its TLAST, and with ``probe_tvalid`` low the next beat starts
 a probe. Across a reset of both domains the burst receiver must therefore
