@@ -61,7 +61,8 @@
       "+test=abort",
       "+test=sets",
       "+test=coef_reset",
-      "+test=resets"
+      "+test=resets",
+      "+test=reset_cuts"
     ]
   },
   "spec": "doc/specification.rst",

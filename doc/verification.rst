@@ -84,6 +84,10 @@ Rules the checks apply
   SLVERR. It must then have had no effect. A later access must answer OKAY.
 * A PUSH that was waiting when a core reset began must not answer OKAY
   after the reset ends.
+* An access that a core reset cuts may answer either way, but its effect
+  must agree with the answer. A write answered SLVERR must have left the
+  register unchanged and one answered OKAY must have changed it, and a read
+  answered SLVERR must return zero.
 * The port values listed for each reset are checked in the last cycle of
   every reset pulse of minimum length.
 
@@ -158,6 +162,15 @@ Runs
        through a ``cfg_clk`` reset during its first solve, and replayed after
        both resets in mid-traffic, released in either order.
      - R5, S2
+   * - ``+test=reset_cuts``
+     - A core reset cuts a probe after beat 999, with the sender paused
+       between beats and, in a second pass, holding beat 1000 across the
+       reset. The tail must be dropped with ``STATUS[9]`` high and no count in
+       ``DROPPED``, and a probe raised during the sweep after a reset between
+       probes must be summed. A core reset then falls in each cycle from 6
+       before to 12 after the handshake of a ``TWIDDLE`` write and of a
+       ``TWIDDLE`` read, and every answer must agree with its effect.
+     - R8, S2
 
 Results
 -------
@@ -209,6 +222,17 @@ changes the count only for a window length above 2048, where no tap lies
 outside the window, the noise sum is zero and nothing is zeroed, so no input
 can show it.
 
+The run ``+test=reset_cuts`` was added after these results, and on the RTL
+of commit ``5211fb0`` it fails (1.2 s of CPU time). The tail of a probe cut
+between beats is summed as a probe (``HEAD`` reads ``0x00009244`` after it,
+and ``STATUS[9]`` never rises), and a probe raised during the sweep after a
+reset between probes is dropped as a resync. A ``TWIDDLE`` write with
+``core_rst_n`` falling 0 to 5 cycles after its handshake answers SLVERR but
+changes the entry. With the core reset falling earlier the write answers
+SLVERR with no effect, and from 6 cycles on it answers OKAY. The cut probe
+held across the reset and every ``TWIDDLE`` read pass. All nine runs take
+10.8 s together in sign-off's bench check.
+
 From a random start (``+verilator+rand+reset+2``) every run stops at time zero
 on an immediate assertion in ``probe_accumulator``, before reset can act. The
 bench does not cover scan or a ``BUTTERFLIES`` value other than 2. Scan
@@ -217,5 +241,5 @@ layout's netlist (``tests/scanshift``) and the synthesized netlist
 (``tests/fourstate``). The four-state check runs the ports idle after each
 reset and has no traffic in it. Some behaviour is not visible at the ports,
 so the bench leaves it unchecked: which bank a request uses, and whether the
-tail of an aborted probe or the beats dropped by a resync count in
-``DROPPED``. Writes to read-only registers are not tested.
+tail of an aborted probe counts in ``DROPPED``. Writes to read-only registers
+are not tested.

@@ -492,6 +492,7 @@ module peq_solver_tb;
   bit csr_locked = 1'b0;
   longint csr_start_cycle = 0;
   longint csr_end_cycle = 0;
+  longint csr_handshake_cycle = 0;
 
   task automatic csr_acquire();
     while (csr_locked)
@@ -531,6 +532,8 @@ module peq_solver_tb;
       data_fire = csr_wvalid && csr_wready === 1'b1;
       response_fire = csr_bready && csr_bvalid === 1'b1;
       response_seen = csr_bresp;
+      if (address_fire || data_fire)
+        csr_handshake_cycle = core_cycle + 1;
       cfg_tick();
       if (address_fire) begin
         csr_awvalid = 1'b0;
@@ -583,6 +586,8 @@ module peq_solver_tb;
       response_fire = csr_rready && csr_rvalid === 1'b1;
       data_seen = csr_rdata;
       response_seen = csr_rresp;
+      if (address_fire)
+        csr_handshake_cycle = core_cycle + 1;
       cfg_tick();
       if (address_fire)
         csr_arvalid = 1'b0;
@@ -1641,6 +1646,255 @@ module peq_solver_tb;
     reg_check(REG_SET_ERRORS, 32'd3, '1, "SET_ERRORS after three faulty sets");
   endtask
 
+  // Probes and register accesses cut by a core reset
+  localparam logic [7:0] CUT_MODEM = 8'h44;
+  localparam int PROBE_BEATS = 2048;
+  localparam int CUT_BEAT = 1000;
+  localparam int CUT_ENTRY = 200;
+
+  function automatic logic [31:0] head_value(int summed, logic [7:0] modem, int probes);
+    return {8'd0, 8'd0, 1'b1, 3'(summed), 1'b0, 3'(probes), modem};
+  endfunction
+
+  function automatic void stream_full_probe(logic [7:0] modem);
+    if (stream_length + PROBE_BEATS > MAX_STREAM_BEATS)
+      stop("the probe stream is longer than the bench holds");
+    for (int subcarrier = 0; subcarrier < PROBE_BEATS; subcarrier++) begin
+      stream_beats[stream_length] = {7'd0, subcarrier == PROBE_BEATS - 1, modem, 20'd0, 1'b0, 11'(subcarrier),
+                                     16'(3 * subcarrier), 16'h2000};
+      stream_gate[stream_length] = -1;
+      stream_length++;
+    end
+  endfunction
+
+  task automatic wait_after_release(int cycles);
+    while (core_cycle < core_release_cycle + cycles)
+      @(negedge core_clk);
+  endtask
+
+  // Reads STATUS until the stream reaches beat limit and notes whether
+  // resync was seen once the sweep had ended
+  task automatic watch_resync(int limit, output bit seen);
+    logic [31:0] status;
+    seen = 1'b0;
+    while (probe_next < limit) begin
+      read_status(status);
+      if (status[10] === 1'b0 && status[9] === 1'b1)
+        seen = 1'b1;
+    end
+  endtask
+
+  task automatic fresh_block();
+    power_on_reset();
+    wait_sweep_end();
+    rewind_stream();
+    stream_length = 0;
+  endtask
+
+  // A probe of CUT_MODEM is cut at beat CUT_BEAT by a core reset. The sender
+  // either pauses before the reset or raises the next beat while the core is
+  // in reset and holds it. Either way the tail must be dropped.
+  task automatic cut_probe(bit held);
+    string what = held ? "probe held across a core reset" : "probe cut between beats";
+    logic [31:0] head;
+    logic [31:0] status;
+    logic [31:0] dropped;
+    bit resync_seen;
+    int errors_before = error_count;
+
+    fresh_block();
+    stream_full_probe(CUT_MODEM);
+    stream_full_probe(CUT_MODEM);
+    reg_write(REG_PUSH, {21'd0, 3'd2, CUT_MODEM});
+    probe_stop = CUT_BEAT;
+    wait_stream_sent();
+
+    // The beat is raised once the reset has acted, because a beat raised
+    // before then would still be accepted.
+    align_tick();
+    if (held) begin
+      hold_in_reset = 1'b1;
+      fork
+        core_reset_pulse();
+        begin
+          core_wait(8);
+          probe_stop = PROBE_BEATS;
+        end
+      join
+      if (probe_next != CUT_BEAT || !probe_tvalid)
+        fail($sformatf("%s: beat %0d was meant to wait across the reset: %s", what, CUT_BEAT, traffic_state()));
+    end else
+      core_reset_pulse();
+
+    // New request during the sweep
+    wait_after_release(40);
+    reg_write(REG_PUSH, {21'd0, 3'd2, CUT_MODEM});
+    reg_check(REG_HEAD, head_value(0, CUT_MODEM, 2), 32'h00FF_FFFF, {what, ": HEAD after the PUSH"});
+    reg_read(REG_DROPPED, dropped);
+
+    // Tail of the cut probe
+    if (!held) begin
+      wait_after_release(2400);
+      probe_stop = PROBE_BEATS;
+    end
+    fork
+      wait_stream_sent();
+      watch_resync(PROBE_BEATS - 32, resync_seen);
+    join
+    hold_in_reset = 1'b0;
+    core_wait(8);
+    read_status(status);
+    reg_read(REG_HEAD, head);
+    $display("%s: %s: after the tail HEAD %08h, STATUS %08h, resync %0s during the tail", run_name, what, head, status,
+             resync_seen ? "seen" : "not seen");
+    if (!resync_seen)
+      fail($sformatf("%s: STATUS[9] never read high while the tail of the cut probe was taken", what));
+    if (status[9] !== 1'b0)
+      fail($sformatf("%s: STATUS %08h after the tail's TLAST, expected resync low", what, status));
+    reg_check(REG_DROPPED, dropped, '1, {what, ": DROPPED after the tail"});
+    if (head[15] !== 1'b1 || head[14:12] !== 3'd0) begin
+      fail($sformatf("%s: HEAD %08h after the tail of the cut probe, expected 0 probes summed", what, head));
+      // A second summed probe would complete the request and start a solve
+      return;
+    end
+
+    // A whole probe after the tail
+    probe_stop = 2 * PROBE_BEATS;
+    wait_stream_sent();
+    core_wait(8);
+    reg_check(REG_HEAD, head_value(1, CUT_MODEM, 2), 32'h00FF_FFFF, {what, ": HEAD after a whole probe"});
+    reg_check(REG_DROPPED, dropped, '1, {what, ": DROPPED after a whole probe"});
+    if (error_count == errors_before)
+      $display("%s: %s passed", run_name, what);
+  endtask
+
+  // The sender is between probes when the core reset comes and raises the
+  // first beat of a new probe during the sweep. That probe must be summed.
+  task automatic probe_in_sweep();
+    string what = "new probe raised during the sweep";
+    logic [31:0] head;
+    logic [31:0] dropped;
+    bit resync_seen;
+    int errors_before = error_count;
+
+    fresh_block();
+    stream_full_probe(CUT_MODEM);
+    stream_full_probe(CUT_MODEM);
+    reg_write(REG_PUSH, {21'd0, 3'd2, CUT_MODEM});
+    probe_stop = PROBE_BEATS;
+    wait_stream_sent();
+    core_wait(8);
+    reg_check(REG_HEAD, head_value(1, CUT_MODEM, 2), 32'h00FF_FFFF, {what, ": HEAD after the probe before the reset"});
+
+    align_tick();
+    core_reset_pulse();
+    wait_after_release(40);
+    reg_write(REG_PUSH, {21'd0, 3'd2, CUT_MODEM});
+    reg_check(REG_HEAD, head_value(0, CUT_MODEM, 2), 32'h00FF_FFFF, {what, ": HEAD after the PUSH"});
+    reg_read(REG_DROPPED, dropped);
+
+    wait_after_release(200);
+    probe_stop = 2 * PROBE_BEATS;
+    fork
+      wait_stream_sent();
+      watch_resync(2 * PROBE_BEATS - 32, resync_seen);
+    join
+    core_wait(8);
+    reg_read(REG_HEAD, head);
+    $display("%s: %s: after its TLAST HEAD %08h, resync %0s", run_name, what, head, resync_seen ? "seen" : "not seen");
+    if (resync_seen)
+      fail($sformatf("%s: STATUS[9] read high after the sweep with no probe open at the reset", what));
+    if (head[15] !== 1'b1 || head[14:12] !== 3'd1)
+      fail($sformatf("%s: HEAD %08h after the probe's TLAST, expected 1 probe summed", what, head));
+    reg_check(REG_DROPPED, dropped, '1, {what, ": DROPPED after the probe"});
+    if (error_count == errors_before)
+      $display("%s: %s passed", run_name, what);
+  endtask
+
+  // A TWIDDLE access with core_rst_n falling on the falling edge offset
+  // core cycles after its handshake edge. With offset -1 the pin falls half
+  // a cycle before the handshake.
+  task automatic twiddle_cut(bit write, int offset, input logic [31:0] value, output logic [1:0] response,
+                             output logic [31:0] data, output bit answered, output int measured);
+    logic [11:0] address = REG_TWIDDLE + 12'(4 * CUT_ENTRY);
+    int lead = offset < -1 ? -offset / 2 * 2 : 0;
+    longint reset_cycle;
+    data = 'x;
+    align_tick();
+    fork
+      begin
+        core_wait(lead);
+        if (write)
+          csr_write(address, value, 4'hF, response, answered);
+        else
+          csr_read(address, data, response, answered);
+      end
+      begin
+        core_wait(lead + offset + 1);
+        reset_cycle = core_cycle;
+        core_reset_pulse();
+      end
+    join
+    measured = int'(reset_cycle - csr_handshake_cycle);
+  endtask
+
+  // Every answer must agree with its effect: SLVERR leaves the entry as it
+  // was and OKAY changes it. A refused read returns zero.
+  task automatic twiddle_cuts(bit write);
+    logic [11:0] address = REG_TWIDDLE + 12'(4 * CUT_ENTRY);
+    string kind = write ? "write" : "read";
+    string wrong = "";
+    logic [31:0] entry;
+    logic [31:0] value;
+    logic [31:0] data;
+    logic [31:0] kept;
+    logic [1:0] response;
+    bit answered;
+    bit right;
+    int measured;
+
+    fresh_block();
+    reg_read(address, entry);
+    for (int offset = -6; offset <= 12; offset++) begin
+      value = {16'h5A00 + 16'(offset + 16), ~entry[15:0]};
+      twiddle_cut(write, offset, value, response, data, answered, measured);
+      wait_after_release(2300);
+      reg_read(address, kept);
+      if (write) begin
+        right = answered && (response === SLVERR && kept === entry || response === OKAY && kept === value);
+        $display("%s: TWIDDLE[%0d] write, core reset %0d cycles after the handshake: %s, entry %s", run_name, CUT_ENTRY,
+                 measured, outcome(answered, response),
+                 kept === value ? "changed" : kept === entry ? "unchanged" : $sformatf("reads %08h", kept));
+        entry = kept;
+      end else begin
+        right = answered && kept === entry && (response === SLVERR && data === '0 || response === OKAY && data === entry);
+        $display("%s: TWIDDLE[%0d] read, core reset %0d cycles after the handshake: %s, data %08h, entry %08h", run_name,
+                 CUT_ENTRY, measured, outcome(answered, response), data, kept);
+      end
+      if (!right)
+        wrong = {wrong, $sformatf(" %0d", measured)};
+    end
+    if (wrong != "")
+      fail($sformatf("TWIDDLE[%0d] %s with core_rst_n falling N cycles after the handshake: answer and entry disagree for N =%s",
+                     CUT_ENTRY, kind, wrong));
+
+    reg_write(address, loaded_twiddle[CUT_ENTRY]);
+    reg_check(address, loaded_twiddle[CUT_ENTRY], '1, "twiddle entry restored");
+  endtask
+
+  task automatic test_reset_cuts();
+    watchdog_cycles = 400_000;
+    power_on_reset();
+    wait_sweep_end();
+    load_case("reset");
+    ensure_twiddles();
+    cut_probe(1'b0);
+    probe_in_sweep();
+    cut_probe(1'b1);
+    twiddle_cuts(1'b1);
+    twiddle_cuts(1'b0);
+  endtask
+
   initial begin
     string test;
     int seed = 1;
@@ -1662,6 +1916,7 @@ module peq_solver_tb;
       "registers": test_registers();
       "abort": test_abort();
       "sets": test_sets();
+      "reset_cuts": test_reset_cuts();
       default: stop($sformatf("unknown test %s", test));
     endcase
     core_wait(20);
