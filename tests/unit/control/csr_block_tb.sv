@@ -112,37 +112,81 @@ module csr_block_tb;
     endtask
 
     // Core responder
-    // It answers every request after latency cycles with data made from the
-    // address, and with an error for address 0x7FC.
+    // It answers every request after latency cycles, or in the next cycle for
+    // latency 0, with an error for address 0x7FC. Reads return data made from
+    // the address, except in the twiddle range, which is a table that keeps
+    // its contents through resets. A write to the table lands on the edge
+    // that raises core_access_done, and a core reset stops both or neither,
+    // as in the scheduler.
     int latency;
     int requests;
+    int answers;
     int responder_busy;
     logic [11:0] last_address;
     logic        last_write;
     logic [31:0] last_wdata;
+    logic [31:0] core_table [256];
+
+    function automatic logic [31:0] core_value(input logic [11:0] address);
+        if (address == 12'h7FC) begin
+            return 32'h0;
+        end
+        if (address[11:10] == 2'b01) begin
+            return core_table[address[9:2]];
+        end
+        return {20'hA5A5A, address};
+    endfunction
 
     always @(posedge core_clk) begin
+        logic        answer_now;
+        logic [11:0] address;
+        logic        write;
+        logic [31:0] wdata;
+        answer_now = 1'b0;
+        address = last_address;
+        write = last_write;
+        wdata = last_wdata;
         core_access_done <= 1'b0;
         if (reset) begin
             responder_busy <= 0;
-        end else begin
-            if (core_access_valid) begin
-                if (responder_busy != 0) begin
-                    fail("request while the previous one is open");
-                end
-                requests <= requests + 1;
-                last_address <= core_access_address;
-                last_write <= core_access_write;
-                last_wdata <= core_access_wdata;
-                responder_busy <= latency;
-            end else if (responder_busy > 1) begin
-                responder_busy <= responder_busy - 1;
-            end else if (responder_busy == 1) begin
-                responder_busy <= 0;
-                core_access_done <= 1'b1;
-                core_access_error <= last_address == 12'h7FC;
-                core_access_rdata <= last_address == 12'h7FC ? 32'h0 : {20'hA5A5A, last_address};
+        end else if (core_access_valid) begin
+            if (responder_busy != 0) begin
+                fail("request while the previous one is open");
             end
+            requests <= requests + 1;
+            last_address <= core_access_address;
+            last_write <= core_access_write;
+            last_wdata <= core_access_wdata;
+            responder_busy <= latency;
+            answer_now = latency == 0;
+            address = core_access_address;
+            write = core_access_write;
+            wdata = core_access_wdata;
+        end else if (responder_busy > 1) begin
+            responder_busy <= responder_busy - 1;
+        end else if (responder_busy == 1) begin
+            responder_busy <= 0;
+            answer_now = 1'b1;
+        end
+        if (answer_now) begin
+            answers <= answers + 1;
+            core_access_done <= 1'b1;
+            core_access_error <= address == 12'h7FC;
+            core_access_rdata <= core_value(address);
+            if (write && address[11:10] == 2'b01 && address != 12'h7FC) begin
+                core_table[address[9:2]] <= wdata;
+            end
+        end
+    end
+
+    // Answers that the core raised for the edge at which a reset acts
+    logic reset_before;
+    int   answers_on_reset_edge;
+
+    always @(posedge core_clk) begin
+        reset_before <= reset;
+        if (reset && !reset_before && core_access_done) begin
+            answers_on_reset_edge++;
         end
     end
 
@@ -347,6 +391,87 @@ module csr_block_tb;
         end
     endtask
 
+    // Core reset across a core access
+    // The access must come back as the core answered it, or with SLVERR, read
+    // data zero and no effect, and exactly once. The table entry is read back
+    // through the bus to show the effect.
+    int not_sent;
+    int refused_waiting;
+    int refused_in_progress;
+    int answered;
+    int answered_on_edge;
+
+    task automatic reset_across_access(input bit write, input int offset);
+        logic [11:0] address;
+        logic [31:0] value;
+        logic [31:0] kept;
+        logic [31:0] data;
+        logic [1:0]  response;
+        logic        toggle_before;
+        logic        toggled;
+        int          earlier_requests;
+        int          earlier_answers;
+        int          earlier_edge;
+        int          sent;
+        int          core_answers;
+        string       label;
+
+        address = 12'h404 + 12'(4 * offset);
+        value = $urandom;
+        kept = core_table[address[9:2]];
+        toggle_before = dut.request_toggle;
+        earlier_requests = requests;
+        earlier_answers = answers;
+        earlier_edge = answers_on_reset_edge;
+        label = $sformatf("core reset %0d cycles into a %s of 0x%03h, latency %0d", offset,
+                          write ? "write" : "read", address, latency);
+        fork
+            begin
+                if (write) begin
+                    axi_write(address, value, 4'hF, 0, response);
+                end else begin
+                    axi_read(address, data, response);
+                end
+            end
+            begin
+                repeat (offset) core_tick();
+                core_reset_cycles(16);
+            end
+        join
+        quiet_check(8, label);
+        toggled = dut.request_toggle != toggle_before;
+
+        sent = requests - earlier_requests;
+        core_answers = answers - earlier_answers;
+        if (sent > 1 || core_answers > sent) begin
+            fail($sformatf("%s: %0d requests and %0d answers", label, sent, core_answers));
+        end
+        if (core_answers == 1 && response !== 2'b00) begin
+            fail($sformatf("%s: the core answered, but the response is %0d", label, response));
+        end
+        if (core_answers == 0 && response !== 2'b10) begin
+            fail($sformatf("%s: the core did not answer, but the response is %0d", label, response));
+        end
+        if (!write && response === 2'b00 && data !== kept) begin
+            fail($sformatf("%s: read 0x%08h, expected 0x%08h", label, data, kept));
+        end
+        if (!write && response === 2'b10 && data !== 32'h0) begin
+            fail($sformatf("%s: SLVERR with read data 0x%08h", label, data));
+        end
+        expect_read(address, (write && response === 2'b00) ? value : kept, 2'b00);
+
+        if (sent == 0 && !toggled) begin
+            not_sent++;
+        end else if (sent == 0) begin
+            refused_waiting++;
+        end else if (core_answers == 0) begin
+            refused_in_progress++;
+        end else begin
+            answered++;
+            answered_on_edge += answers_on_reset_edge - earlier_edge;
+        end
+    endtask
+
     // No request may appear while the bus is idle
     task automatic quiet_check(input int cycles, input string label);
         int earlier;
@@ -365,9 +490,15 @@ module csr_block_tb;
         logic [1:0] response;
         int earlier;
         int count;
+        int latencies[3] = '{0, 1, 5};
 
         errors = 0;
         requests = 0;
+        answers = 0;
+        answers_on_reset_edge = 0;
+        for (int index = 0; index < 256; index++) begin
+            core_table[index] = {20'hA5A5A, 12'h400 + 12'(4 * index)};
+        end
         latency = 3;
         scan_en = 1'b0;
         irq_status = 3'b0;
@@ -537,34 +668,34 @@ module csr_block_tb;
         expect_read(12'h004, 32'h78, 2'b00);
         core_read_once(12'h020);
 
-        // Core reset in every cycle of a core access, with either toggle value
-        latency = 5;
-        for (int parity = 0; parity < 2; parity++) begin
-            for (int offset = 0; offset < 24; offset++) begin
-                if (dut.response_toggle != parity[0]) begin
-                    core_read_once(12'h034);
-                end
-                earlier = requests;
-                fork
-                    begin
-                        axi_read(12'h024, data, response);
-                        if (!(response == 2'b00 && data == {20'hA5A5A, 12'h024})
-                            && !(response == 2'b10 && data == 32'h0)) begin
-                            fail($sformatf("core reset at offset %0d: read gave 0x%08h/%0d", offset, data, response));
+        // Core reset in each cycle around a core access, with either toggle
+        // value, for a core that answers in the next cycle, the one after and
+        // five cycles later
+        not_sent = 0;
+        refused_waiting = 0;
+        refused_in_progress = 0;
+        answered = 0;
+        answered_on_edge = 0;
+        foreach (latencies[index]) begin
+            latency = latencies[index];
+            for (int parity = 0; parity < 2; parity++) begin
+                for (int write = 0; write < 2; write++) begin
+                    for (int offset = 0; offset < 24; offset++) begin
+                        if (dut.response_toggle != parity[0]) begin
+                            core_read_once(12'h034);
                         end
+                        reset_across_access(write[0], offset);
                     end
-                    begin
-                        repeat (offset) core_tick();
-                        core_reset_cycles(16);
-                    end
-                join
-                quiet_check(8, "after a core reset in an access");
-                if (requests > earlier + 1) begin
-                    fail($sformatf("core reset at offset %0d repeated a request", offset));
                 end
-                core_read_once(12'h034);
             end
         end
+        $display("csr_block phase %0d: core reset across an access: %0d not sent, %0d refused waiting, %0d refused in progress, %0d answered, %0d of them on the reset's first edge",
+                 phase, not_sent, refused_waiting, refused_in_progress, answered, answered_on_edge);
+        if (not_sent == 0 || refused_waiting == 0 || refused_in_progress == 0 || answered_on_edge == 0
+            || answered == answered_on_edge) begin
+            fail("core reset across an access missed a case");
+        end
+        core_read_once(12'h034);
 
         // cfg reset in every cycle of a core access, also with a core slower
         // than the reset, whose late answer must not be taken for the next one

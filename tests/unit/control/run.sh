@@ -3,6 +3,8 @@
 set -eu
 
 root=$(cd "$(dirname "$0")/../../.." && pwd)
+# UNIT_RTL_DIR builds the bench on another copy of rtl/
+rtl=${UNIT_RTL_DIR:-$root/rtl}
 out=${UNIT_BUILD_DIR:-$root/build/control/unit}
 mkdir -p "$out"
 
@@ -12,12 +14,12 @@ build() {
   verilator --binary --timing --assert --timescale 1ns/1ps -j 2 -Wno-fatal \
     --x-assign unique --x-initial unique \
     --top-module "$top" --Mdir "$out/$top" -o "$top" \
-    "$root/rtl/clock_gate.sv" "$root/tb/macros/ICGx2_ASAP7_75t_L.sv" "$@" \
+    "$rtl/clock_gate.sv" "$root/tb/macros/ICGx2_ASAP7_75t_L.sv" "$@" \
     > "$out/$top.build.log" 2>&1 || { tail -40 "$out/$top.build.log"; exit 1; }
 }
 
-build csr_block_tb "$root/rtl/csr_block.sv" "$root/tests/unit/control/csr_block_tb.sv"
-build scheduler_tb "$root/rtl/scheduler.sv" "$root/tests/unit/control/scheduler_tb.sv"
+build csr_block_tb "$rtl/csr_block.sv" "$root/tests/unit/control/csr_block_tb.sv"
+build scheduler_tb "$rtl/scheduler.sv" "$root/tests/unit/control/scheduler_tb.sv"
 
 # Registers start from random values, so a group that misses its reset shows.
 # A run that stops without its PASS line is a failure.

@@ -293,6 +293,7 @@ module scheduler_tb;
                 default: begin
                 end
             endcase
+            // The table keeps its contents through a reset, and no write lands in a reset cycle
             if (twiddle_access) begin
                 if (engine_state != ENGINE_IDLE || solve_start) fail("twiddle access while the engine is busy");
                 twiddle_timer <= 3;
@@ -394,6 +395,42 @@ module scheduler_tb;
                 handshake_seen <= 1'b1;
             end
             if (coef_request_accepted != handshake_seen) fail("coef_request_accepted not one cycle after the handshake");
+        end
+    end
+
+    // Core access rules
+    // The register block sends one access at a time and refuses the open one
+    // at a core reset, so a done must belong to an access that is open. A
+    // twiddle write must be answered on the edge that writes the table.
+    // Registers start random, so the checks wait for the first reset to end.
+    int   open_accesses = 0;
+    int   dones = 0;
+    logic [31:0] done_rdata;
+    logic done_error;
+    logic twiddle_written = 1'b0;
+    bit   reset_ended = 1'b0;
+
+    always @(posedge clk) begin
+        if (core_access_done && reset_ended) begin
+            if (open_accesses == 0) fail("core_access_done with no access open");
+            dones <= dones + 1;
+            done_rdata <= core_access_rdata;
+            done_error <= core_access_error;
+        end
+        if (core_access_valid && open_accesses != 0 && !core_access_done) begin
+            fail("core access issued while another is open");
+        end
+        if (reset) begin
+            open_accesses <= 0;
+        end else begin
+            open_accesses <= open_accesses + int'(core_access_valid) - int'(core_access_done);
+        end
+        if (twiddle_written && !core_access_done) begin
+            fail($sformatf("twiddle write of entry %0d not answered on the edge that wrote it", twiddle_index));
+        end
+        twiddle_written <= twiddle_access && twiddle_write && !reset && reset_ended;
+        if (!reset) begin
+            reset_ended <= 1'b1;
         end
     end
 
@@ -508,6 +545,75 @@ module scheduler_tb;
                 fail($sformatf("set %0d requested for modem %0d, expected %0d", index, requested[index],
                                expected_sets[index]));
             end
+        end
+    endtask
+
+    // Core reset across a core access
+    // The reset acts first on the edge that ends cycle offset of the access,
+    // counting its valid cycle as 0. The access must be answered once on or
+    // before that edge with its effect, or not at all and without it.
+    int refused;
+    int answered;
+
+    task automatic reset_across_access(input int kind, input int offset);
+        logic [11:0] address;
+        logic [31:0] wdata;
+        logic [31:0] kept;
+        logic [31:0] value;
+        logic        error;
+        int          earlier;
+        int          answers;
+        string       label;
+
+        address = kind == 2 ? 12'h020 : 12'h408 + 12'(4 * (offset + 16 * kind));
+        wdata = $urandom;
+        // STATUS shows only the sweep that the previous reset started
+        if (kind == 2) begin
+            kept = 32'h0000_0400;
+        end else begin
+            access(1'b0, address, 32'h0, kept, error);
+        end
+        label = $sformatf("core reset %0d cycles into a %s of 0x%03h", offset, kind == 0 ? "write" : "read", address);
+
+        earlier = dones;
+        core_access_valid = 1'b1;
+        core_access_write = kind == 0;
+        core_access_address = address;
+        core_access_wdata = wdata;
+        for (int k = 0; k < 12; k++) begin
+            if (k == offset) begin
+                reset = 1'b1;
+            end
+            tick();
+            core_access_valid = 1'b0;
+            core_access_address = 'x;
+            core_access_wdata = 'x;
+        end
+        reset = 1'b1;
+        repeat (16) tick();
+        reset = 1'b0;
+        tick();
+
+        answers = dones - earlier;
+        if (answers > 1) begin
+            fail($sformatf("%s: answered %0d times", label, answers));
+        end
+        if (answers == 1 && (done_error !== 1'b0 || (kind != 0 && done_rdata !== kept))) begin
+            fail($sformatf("%s: answered 0x%08h/%0d, expected 0x%08h/0", label, done_rdata, done_error, kept));
+        end
+        if (kind != 2) begin
+            access(1'b0, address, 32'h0, value, error);
+            if (kind == 0 && answers == 1 && value !== wdata) begin
+                fail($sformatf("%s: answered, but the entry holds 0x%08h, expected 0x%08h", label, value, wdata));
+            end
+            if (answers == 0 && value !== kept) begin
+                fail($sformatf("%s: not answered, but the entry changed to 0x%08h from 0x%08h", label, value, kept));
+            end
+        end
+        if (answers == 0) begin
+            refused++;
+        end else begin
+            answered++;
         end
     endtask
 
@@ -667,6 +773,21 @@ module scheduler_tb;
         check_sets();
         expect_read(12'h034, 32'hFFFF_FFFF, 32'd2);
         expect_read(12'h400, 32'hFFFF_FFFF, 32'h7FFF_0000);
+
+        // Core reset in each cycle of a twiddle write, a twiddle read and a
+        // STATUS read, with the engine idle
+        refused = 0;
+        answered = 0;
+        for (int kind = 0; kind < 3; kind++) begin
+            for (int offset = 0; offset < 12; offset++) begin
+                reset_across_access(kind, offset);
+            end
+        end
+        $display("scheduler: core reset across an access: %0d refused, %0d answered", refused, answered);
+        wait_ready();
+        push(8'd62, 3'd1, 1'b0);
+        run_queue(5000);
+        expect_read(12'h034, 32'hFFFF_FFFF, 32'd1);
 
         if (errors != 0) begin
             $fatal(1, "FAIL scheduler: %0d errors", errors);

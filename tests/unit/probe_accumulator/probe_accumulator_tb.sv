@@ -1,17 +1,35 @@
 // Unit testbench of probe_accumulator against a beat-level scoreboard
 module probe_accumulator_tb;
 
+  // Clocks
+  // cfg_clk changes with every rising clk edge, as the chip's divider gives it
   logic clk = 1'b0;
-  always #1 clk = ~clk;
+  logic cfg_clk = 1'b0;
+
+  always begin
+    #1;
+    clk = 1'b1;
+    cfg_clk = ~cfg_clk;
+    #1;
+    clk = 1'b0;
+  end
 
   // Reset entry
   logic rst_n;
   logic reset;
+  logic cfg_rst_n;
+  logic cfg_reset;
 
   reset_pipe #(.DEPTH(2)) reset_entry (
     .clk    (clk),
     .reset_n(rst_n),
     .reset  (reset)
+  );
+
+  reset_pipe #(.DEPTH(2)) cfg_reset_entry (
+    .clk    (cfg_clk),
+    .reset_n(cfg_rst_n),
+    .reset  (cfg_reset)
   );
 
   // Unit and banks
@@ -45,6 +63,7 @@ module probe_accumulator_tb;
   probe_accumulator dut (
     .clk              (clk),
     .reset            (reset),
+    .cfg_reset        (cfg_reset),
     .scan_en          (1'b0),
     .probe_tvalid     (probe_tvalid),
     .probe_tready     (probe_tready),
@@ -108,7 +127,7 @@ module probe_accumulator_tb;
 
   function automatic void fail(string message);
     errors++;
-    if (errors <= 20) begin
+    if (errors <= 40) begin
       $display("ERROR cycle %0d: %s", cycle, message);
     end
   endfunction
@@ -126,6 +145,7 @@ module probe_accumulator_tb;
   beat_t stream[$];
   int    gap_percent = 30;
   bit    hold_stream = 1'b0;
+  bit    beat_at_reset = 1'b0;
   beat_t presented;
   bit    took;
 
@@ -145,6 +165,16 @@ module probe_accumulator_tb;
         probe_tuser = presented.modem;
         probe_tlast = presented.last;
         probe_tvalid = 1'b1;
+      end
+      // One beat for the edge at which the reset acts, then the sender pauses
+      if (beat_at_reset && reset && probe_tready && !probe_tvalid && stream.size() > 0) begin
+        presented = stream.pop_front();
+        probe_tdata = {presented.excluded, presented.index, presented.q, presented.i};
+        probe_tuser = presented.modem;
+        probe_tlast = presented.last;
+        probe_tvalid = 1'b1;
+        beat_at_reset = 1'b0;
+        hold_stream = 1'b1;
       end
     end
   end
@@ -208,7 +238,10 @@ module probe_accumulator_tb;
   int          ref_summed;
   bit          ref_resync;
   bit          ref_abort_tail;
-  bit          ref_mid_probe;
+  bit          ref_mid_probe = 1'b0;
+  bit          ref_stream_unknown = 1'b1;
+  int          ref_sweep_cycles;
+  bit          ref_tvalid_at_sweep_end;
   int          dropped_expected = 0;
   int          dropped_seen = 0;
   int          done_seen = 0;
@@ -217,6 +250,7 @@ module probe_accumulator_tb;
   beat_t       pending;
   bit          took_before = 1'b0;
   logic        reset_before = 1'b0;
+  int          reset_edge_beats = 0;
 
   function automatic logic [18:0] saturate_add(logic [18:0] total, logic [15:0] sample);
     int wide = int'($signed(total)) + int'($signed(sample));
@@ -287,7 +321,6 @@ module probe_accumulator_tb;
     else if (ref_state != REF_ABORTING) begin
       fail($sformatf("beat for subcarrier %0d taken with no request (state %s)", x.index, ref_state.name()));
     end
-    ref_mid_probe = !x.last;
   endfunction
 
   always @(posedge clk) begin
@@ -297,6 +330,9 @@ module probe_accumulator_tb;
       fail("beats taken in two consecutive cycles");
     end
     took_before = took;
+    if (took && reset && !reset_before) begin
+      reset_edge_beats++;
+    end
     if (probe_tready && ((reset && reset_before) || ref_state == REF_SWEEP || ref_state == REF_ABORTING)) begin
       fail($sformatf("probe_tready high in state %s", ref_state.name()));
     end
@@ -307,9 +343,9 @@ module probe_accumulator_tb;
     reset_before <= reset;
     if (reset) begin
       ref_state = REF_SWEEP;
+      ref_sweep_cycles = 0;
       ref_resync = 1'b0;
       ref_abort_tail = 1'b0;
-      ref_mid_probe = 1'b0;
       ref_summed = 0;
       pending_valid = 1'b0;
       clear_model(0);
@@ -317,12 +353,30 @@ module probe_accumulator_tb;
       if (accumulator_ready && reset_before) begin
         fail("accumulator_ready high during reset");
       end
+
+      // Open probe record
+      // A core reset alone keeps it, and a beat taken on the reset's first edge still counts.
+      // Both resets together clear it, and the sweep's end then goes by probe_tvalid.
+      if (took) begin
+        ref_mid_probe = !probe_tlast;
+      end
+      if (cfg_reset) begin
+        ref_mid_probe = 1'b0;
+        ref_stream_unknown = 1'b1;
+      end
     end
     else begin
+      if (ref_state == REF_SWEEP) begin
+        if (ref_sweep_cycles == 2047) begin
+          ref_tvalid_at_sweep_end = probe_tvalid;
+        end
+        ref_sweep_cycles++;
+      end
       if (ref_state == REF_SWEEP && accumulator_ready) begin
         compare_bank(0, "after the reset sweep");
         compare_bank(1, "after the reset sweep");
-        ref_resync = probe_tvalid;
+        ref_resync = ref_mid_probe || (ref_stream_unknown && ref_tvalid_at_sweep_end);
+        ref_stream_unknown = 1'b0;
         ref_state = REF_IDLE;
       end
 
@@ -369,6 +423,11 @@ module probe_accumulator_tb;
 
       if (probe_dropped) begin
         dropped_seen++;
+      end
+
+      // Updated last, since a beat taken with abort_done must not set the abort's tail
+      if (took) begin
+        ref_mid_probe = !probe_tlast;
       end
     end
   end
@@ -495,8 +554,10 @@ module probe_accumulator_tb;
       @(negedge clk);
       n++;
     end
+    // Queued beats are dropped on a time-out so that they do not run into the next case
     if (stream.size() > 0 || probe_tvalid) begin
-      fail("timed out waiting for the stream to drain");
+      fail($sformatf("timed out waiting for the stream to drain (%0d beats queued)", stream.size()));
+      stream.delete();
     end
     repeat (8) @(negedge clk);
   endtask
@@ -506,6 +567,48 @@ module probe_accumulator_tb;
     rst_n = 1'b0;
     repeat (16) @(negedge clk);
     rst_n = 1'b1;
+  endtask
+
+  task automatic cfg_reset_alone();
+    @(negedge clk);
+    cfg_rst_n = 1'b0;
+    repeat (16) @(negedge clk);
+    cfg_rst_n = 1'b1;
+  endtask
+
+  task automatic both_resets();
+    @(negedge clk);
+    rst_n = 1'b0;
+    cfg_rst_n = 1'b0;
+    repeat (16) @(negedge clk);
+    rst_n = 1'b1;
+    cfg_rst_n = 1'b1;
+  endtask
+
+  // A failed case leaves the unit, the sender and the scoreboard apart, so all three start
+  // again from both resets before the next case
+  int case_errors;
+
+  task automatic end_case();
+    wait_stream_idle();
+    if (errors > case_errors) begin
+      stream.delete();
+      hold_stream = 1'b0;
+      @(negedge clk);
+      probe_tvalid = 1'b0;
+      both_resets();
+      wait_ready();
+      done_target = done_seen;
+    end
+    case_errors = errors;
+  endtask
+
+  task automatic check_resync(bit expected, string where);
+    wait_ready();
+    @(negedge clk);
+    if (resync_active != expected) begin
+      fail($sformatf("%s: resync_active %0d after the sweep, expected %0d", where, resync_active, expected));
+    end
   endtask
 
   task automatic check_summed(int expected, string where);
@@ -524,8 +627,11 @@ module probe_accumulator_tb;
   endtask
 
   // Scenarios
+  int earlier_edge_beats;
+
   initial begin
     rst_n = 1'b1;
+    cfg_rst_n = 1'b1;
     accumulate_start = 1'b0;
     accumulate_bank = 1'b0;
     accumulate_modem = '0;
@@ -540,7 +646,7 @@ module probe_accumulator_tb;
     end
 
     // Power-up sweep over random bank contents
-    core_reset();
+    both_resets();
     wait_ready();
     if (resync_active) begin
       fail("resync after a reset with probe_tvalid low");
@@ -612,7 +718,7 @@ module probe_accumulator_tb;
     wait_done();
     load_whole_bank(1);
 
-    // Reset in mid-probe with the sender still valid: resync drops the rest of the probe
+    // Core reset alone in mid-probe with the sender still valid: resync drops the rest of the probe
     start_request(0, 8'h09, 2);
     push_range(8'h09, 0, 2047, 0, 0);
     push_range(8'h09, 0, 2047, 0, 0);
@@ -649,8 +755,110 @@ module probe_accumulator_tb;
     gap_percent = 0;
     push_hazards(8'h10, 30);
     wait_done();
-
     wait_stream_idle();
+    gap_percent = 20;
+
+    case_errors = errors;
+
+    // Core reset alone while the sender pauses in mid-probe: the tail after the sweep is dropped
+    start_request(0, 8'h50, 1);
+    push_range(8'h50, 0, 899, 0, 0);
+    stream.pop_back();
+    push_beat(8'h50, 899, 1'b0, 0, 0);
+    wait_stream_idle();
+    check_summed(0, "before the reset in a pause");
+    core_reset();
+    check_resync(1'b1, "core reset in a paused probe");
+    push_range(8'h50, 900, 2047, 0, 0);
+    wait_stream_idle();
+    if (resync_active) begin
+      fail("resync still active after the paused probe's tail");
+    end
+    start_request(0, 8'h50, 1);
+    push_range(8'h50, 0, 2047, 0, 0);
+    wait_done();
+    end_case();
+
+    // A beat taken on the edge at which a core reset acts opens a probe.
+    // The pin falls in a cycle with probe_tready high, and the reset acts four edges later, in
+    // the next cycle of that parity, where the sender places the beat.
+    start_request(1, 8'h53, 2);
+    push_range(8'h53, 0, 2047, 0, 0);
+    wait_stream_idle();
+    check_summed(1, "before the reset with a beat on its edge");
+    hold_stream = 1'b1;
+    beat_at_reset = 1'b1;
+    push_range(8'h53, 0, 2047, 0, 0);
+    earlier_edge_beats = reset_edge_beats;
+    @(negedge clk);
+    while (probe_tready) begin
+      @(negedge clk);
+    end
+    core_reset();
+    if (reset_edge_beats != earlier_edge_beats + 1) begin
+      fail("no beat was taken on the reset's first edge");
+    end
+    check_resync(1'b1, "core reset with a first beat on its edge");
+    start_request(1, 8'h53, 1);
+    hold_stream = 1'b0;
+    wait_stream_idle();
+    push_range(8'h53, 0, 2047, 0, 0);
+    wait_done();
+    end_case();
+
+    // Core reset alone between probes, with the next probe raised during the sweep and a cfg
+    // reset alone in the probe before
+    start_request(0, 8'h51, 2);
+    push_range(8'h51, 0, 2047, 0, 0);
+    repeat (1000) @(negedge clk);
+    cfg_reset_alone();
+    wait_stream_idle();
+    check_summed(1, "after a cfg reset alone in a probe");
+    core_reset();
+    repeat (1000) @(negedge clk);
+    push_range(8'h51, 0, 2047, 0, 0);
+    repeat (20) @(negedge clk);
+    if (!probe_tvalid || accumulator_ready) begin
+      fail("the next probe was not raised during the sweep");
+    end
+    check_resync(1'b0, "core reset between probes");
+    start_request(0, 8'h51, 1);
+    wait_done();
+    end_case();
+
+    // Both resets in mid-probe with the sender holding TVALID: the rest is dropped
+    start_request(1, 8'h52, 2);
+    push_range(8'h52, 0, 2047, 0, 0);
+    push_range(8'h52, 0, 2047, 0, 0);
+    repeat (1500) @(negedge clk);
+    both_resets();
+    check_resync(1'b1, "both resets in mid-probe");
+    start_request(1, 8'h52, 1);
+    wait_done();
+    end_case();
+
+    // Both resets with the sender between probes: with nothing waiting at the sweep's end the
+    // next probe is summed whole, and a probe raised during the sweep is dropped up to its TLAST
+    start_request(0, 8'h54, 2);
+    push_range(8'h54, 0, 2047, 0, 0);
+    wait_stream_idle();
+    check_summed(1, "before both resets between probes");
+    both_resets();
+    check_resync(1'b0, "both resets between probes, stream idle");
+    start_request(0, 8'h54, 2);
+    push_range(8'h54, 0, 2047, 0, 0);
+    wait_stream_idle();
+    check_summed(1, "after both resets between probes");
+    both_resets();
+    repeat (1000) @(negedge clk);
+    push_range(8'h54, 0, 2047, 0, 0);
+    check_resync(1'b1, "both resets between probes, next probe raised in the sweep");
+    wait_stream_idle();
+    start_request(0, 8'h54, 1);
+    push_range(8'h54, 0, 2047, 0, 0);
+    wait_done();
+    end_case();
+
     if (dropped_seen != dropped_expected) begin
       fail($sformatf("probe_dropped pulsed %0d times, expected %0d", dropped_seen, dropped_expected));
     end

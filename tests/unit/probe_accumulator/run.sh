@@ -3,16 +3,18 @@
 set -eu
 
 root=$(cd "$(dirname "$0")/../../.." && pwd)
+# UNIT_RTL_DIR builds the bench on another copy of rtl/
+rtl=${UNIT_RTL_DIR:-$root/rtl}
 out=${UNIT_BUILD_DIR:-$root/build/accum/unit_probe_accumulator}
 mkdir -p "$out"
 
 verilator --binary --timing --timescale 1ns/1ps -j 2 -Wno-fatal \
   --top-module probe_accumulator_tb \
   --Mdir "$out/obj" -o probe_accumulator_tb \
-  "$root/rtl/clock_gate.sv" \
-  "$root/rtl/reset_pipe.sv" \
-  "$root/rtl/sram_2048x39.sv" \
-  "$root/rtl/probe_accumulator.sv" \
+  "$rtl/clock_gate.sv" \
+  "$rtl/reset_pipe.sv" \
+  "$rtl/sram_2048x39.sv" \
+  "$rtl/probe_accumulator.sv" \
   "$root/tb/macros/ICGx2_ASAP7_75t_L.sv" \
   "$root/tb/macros/fakeram7_2048x39.sv" \
   "$root/tests/unit/probe_accumulator/probe_accumulator_tb.sv" \
