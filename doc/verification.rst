@@ -175,9 +175,10 @@ Runs
 Results
 -------
 
-All runs below were made with Verilator 5.046 on the RTL of commit
-``f178a4f`` at ``BUTTERFLIES`` = 2, with registers starting at zero. Each run
-also passed from all ones (``+verilator+rand+reset+1``).
+All runs below were made with Verilator 5.046 in sign-off's bench check
+``bench2`` on commit ``5f6ba9d`` (RTL of ``56dc1c8``) at ``BUTTERFLIES`` = 2,
+with registers starting at zero. Each run also passed from all ones
+(``+verilator+rand+reset+1``).
 
 .. list-table::
    :header-rows: 1
@@ -188,53 +189,49 @@ also passed from all ones (``+verilator+rand+reset+1``).
    * - ``+test=workload``
      - pass, ``solve_interval`` 16,450 cycles (intervals 16,448, 16,450 and
        16,398)
-     - 1.3
+     - 1.0
    * - ``+test=cases``
      - pass, 10 sets
-     - 3.0
+     - 1.7
    * - ``+test=backpressure +seed=1``
      - pass, 5 sets
-     - 1.4
+     - 1.3
    * - ``+test=registers``
      - pass
      - 0.5
    * - ``+test=abort``
      - pass
-     - 1.2
+     - 1.0
    * - ``+test=sets``
      - pass, ``coef_in`` stalled at beat 4 while the new set was held
-     - 1.2
+     - 0.9
    * - ``+test=coef_reset``
      - pass
-     - 1.8
+     - 0.8
    * - ``+test=resets``
      - pass. A PUSH takes 10 ``core_clk`` cycles. A PUSH in the first cycle
        after a core reset alone answers SLVERR with no effect. Of the 12 core
-       reset starts across a PUSH, 9 answered OKAY and 3 SLVERR.
-     - 2.6
+       reset starts across a PUSH, 11 answered OKAY and 1 SLVERR.
+     - 2.5
+   * - ``+test=reset_cuts``
+     - pass. A ``TWIDDLE`` write answers SLVERR with the entry unchanged
+       when ``core_rst_n`` falls up to the cycle of its handshake, and OKAY
+       with the entry changed from one cycle after it. A ``TWIDDLE`` read
+       answers SLVERR with zero data up to 2 cycles after its handshake.
+     - 1.2
 
-Together the eight runs take about 13 s of CPU time. In the signoff run
-``function2`` (commit 2a155be, with the checks on ``STARTED``, on the error
-across a core reset and on a window length of 3000 added) all eight passed
-in 114 s including the build, and the mutants check passed. One drawn mutant
-survives there, ``window_length[11]`` stuck at 0 in the noise count. It
-changes the count only for a window length above 2048, where no tap lies
-outside the window, the noise sum is zero and nothing is zeroed, so no input
-can show it.
+Together the nine runs take 10.4 s of CPU time. In the signoff run
+``function1`` on the same commit, coverage reached 98.9% of lines (1,415 of
+1,431) and 98.9% of branches, and the benches caught 29 of 30 drawn mutants
+and 20 of 20 in control logic. One drawn mutant survives there,
+``window_length[11]`` stuck at 0 in the noise count. It changes the count
+only for a window length above 2048, where no tap lies outside the window,
+the noise sum is zero and nothing is zeroed, so no input can show it.
 
-The run ``+test=reset_cuts`` was added after these results, and on the RTL
-of commit ``5211fb0`` it fails (1.2 s of CPU time). The tail of a probe cut
-between beats is summed as a probe (``HEAD`` reads ``0x00009244`` after it,
-and ``STATUS[9]`` never rises), and a probe raised during the sweep after a
-reset between probes is dropped as a resync. A ``TWIDDLE`` write with
-``core_rst_n`` falling 0 to 5 cycles after its handshake answers SLVERR but
-changes the entry. With the core reset falling earlier the write answers
-SLVERR with no effect, and from 6 cycles on it answers OKAY. The cut probe
-held across the reset and every ``TWIDDLE`` read pass. All nine runs take
-10.8 s together in sign-off's bench check.
-
-From a random start (``+verilator+rand+reset+2``) every run stops at time zero
-on an immediate assertion in ``probe_accumulator``, before reset can act. The
+From a random start (``+verilator+rand+reset+2 +verilator+seed+1``) every
+run stops at time zero on an immediate assertion (``scheduler.sv`` line 634
+in ``bench2``'s build), before reset can act. The immediate assertions in
+``probe_accumulator`` and ``scheduler`` are guarded by the reset level only. The
 bench does not cover scan or a ``BUTTERFLIES`` value other than 2. Scan
 shift and the four-state state after reset have checks of their own, on the
 layout's netlist (``tests/scanshift``) and the synthesized netlist
