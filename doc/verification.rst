@@ -176,7 +176,7 @@ Results
 -------
 
 All runs below were made with Verilator 5.046 in sign-off's bench check
-``bench2`` on commit ``5f6ba9d`` (RTL of ``56dc1c8``) at ``BUTTERFLIES`` = 2,
+``bench3`` on commit ``5f6ba9d`` (RTL of ``56dc1c8``) at ``BUTTERFLIES`` = 2,
 with registers starting at zero. Each run also passed from all ones
 (``+verilator+rand+reset+1``).
 
@@ -221,7 +221,7 @@ with registers starting at zero. Each run also passed from all ones
      - 1.2
 
 Together the nine runs take 10.4 s of CPU time. In the signoff run
-``function1`` on the same commit, coverage reached 98.9% of lines (1,415 of
+``function3`` on the same commit, coverage reached 98.9% of lines (1,415 of
 1,431) and 98.9% of branches, and the benches caught 29 of 30 drawn mutants
 and 20 of 20 in control logic. One drawn mutant survives there,
 ``window_length[11]`` stuck at 0 in the noise count. It changes the count
@@ -230,7 +230,7 @@ the noise sum is zero and nothing is zeroed, so no input can show it.
 
 From a random start (``+verilator+rand+reset+2 +verilator+seed+1``) every
 run stops at time zero on an immediate assertion (``scheduler.sv`` line 634
-in ``bench2``'s build), before reset can act. The immediate assertions in
+in ``bench3``'s build), before reset can act. The immediate assertions in
 ``probe_accumulator`` and ``scheduler`` are guarded by the reset level only. The
 bench does not cover scan or a ``BUTTERFLIES`` value other than 2. Scan
 shift and the four-state state after reset have checks of their own, on the
