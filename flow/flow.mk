@@ -124,12 +124,14 @@ route: grt
 	  $(call flow_openroad,detail_route.tcl,$(FLOW_DIR)/7_grt.odb,$(FLOW_DIR)/8_route.odb,STAGE_REPORTS=$(FLOW_DIR)/reports/route))
 
 # Timing ECO on the routed database: eco_extract.tcl extracts its parasitics in a session that
-# writes no database, eco.tcl chooses threshold swaps, eco_apply.tcl makes them.
-# ECO_REROUTE = 1 lets eco.tcl also add and resize cells; it then removes every signal
-# wire and writes 9_eco_edit.odb, detail_route.tcl routes the block again from its guides,
-# and eco_check.tcl ends the stage routed clean or stops with the cause
-# (runs/eco_trials.rst).
-ECO_REROUTE ?= 0
+# writes no database, and eco.tcl repairs on them. With ECO_REROUTE = 1 it adds and resizes
+# cells as well as swapping thresholds, removes every signal wire and writes 9_eco_edit.odb,
+# detail_route.tcl routes the block again from its guides, and eco_check.tcl ends the stage
+# routed clean or stops with the cause. With ECO_REROUTE = 0 it only chooses threshold swaps,
+# which eco_apply.tcl makes on the routed wires.
+# The flow uses 1. In run G1 the SRAM write-data pins missed hold by up to 10.6 ps at FF after
+# routing, and swaps alone left -3.5 ps with no cell on the path to slow.
+ECO_REROUTE ?= 1
 eco: route
 	$(call flow_stage,eco,$(FLOW_SCRIPTS)/eco_extract.tcl $(FLOW_SCRIPTS)/eco.tcl $(FLOW_SCRIPTS)/detail_route.tcl $(FLOW_SCRIPTS)/eco_check.tcl $(FLOW_SCRIPTS)/eco_apply.tcl $(FLOW_LATE) $(FLOW_DIR)/8_route.odb,ECO_REROUTE=$(ECO_REROUTE),$(FLOW_DIR)/9_eco.odb,\
 	  rm -f $(FLOW_DIR)/9_eco.odb $(FLOW_DIR)/9_eco_edit.odb && \
