@@ -105,7 +105,7 @@ ci-flow: place
 FLOW_BOTH = FLOW_CORNERS="slow fast" FLOW_SDC=flow/constraints/flow.sdc
 FLOW_LATE = $(FLOW_COMMON) $(FLOW_SCRIPTS)/slack.tcl flow/constraints/peq_solver.sdc flow/constraints/flow.sdc
 
-.PHONY: cts grt route eco final gds layout
+.PHONY: cts grt route eco balance final gds layout
 
 # Clock trees and repair
 cts: flow-stitch
@@ -143,10 +143,20 @@ eco: route
 	  fi && \
 	  $(call flow_openroad,eco_apply.tcl,$(FLOW_DIR)/8_route.odb,$(FLOW_DIR)/9_eco.odb,STAGE_REPORTS=$(FLOW_DIR)/reports/eco ECO_REROUTE=$(ECO_REROUTE)))
 
+# cfg_clk balance on the routed database: eco_extract.tcl extracts 9_eco.odb, balance.tcl
+# chooses threshold swaps of the cfg_clk port's balance buffers, eco_apply.tcl makes them.
+balance: eco
+	$(call flow_stage,balance,$(FLOW_SCRIPTS)/eco_extract.tcl $(FLOW_SCRIPTS)/balance.tcl $(FLOW_SCRIPTS)/eco_apply.tcl $(FLOW_LATE) $(FLOW_DIR)/9_eco.odb,,$(FLOW_DIR)/9_balance.odb,\
+	  rm -f $(FLOW_DIR)/9_balance.odb && \
+	  $(call flow_openroad,eco_extract.tcl,$(FLOW_DIR)/9_eco.odb,,STAGE_REPORTS=$(FLOW_DIR)/reports/balance) && \
+	  $(call flow_openroad,balance.tcl,$(FLOW_DIR)/9_eco.odb,,$(FLOW_BOTH) STAGE_REPORTS=$(FLOW_DIR)/reports/balance) && \
+	  $(call flow_openroad,eco_apply.tcl,$(FLOW_DIR)/9_eco.odb,$(FLOW_DIR)/9_balance.odb,STAGE_REPORTS=$(FLOW_DIR)/reports/balance ECO_REROUTE=0))
+	@grep "^cfg_clk balance" $(FLOW_DIR)/logs/balance.log
+
 # Final database, DEF, netlist, parasitics and reports
-final: eco
-	$(call flow_stage,final,$(FLOW_SCRIPTS)/final.tcl $(FLOW_LATE) $(FLOW_DIR)/9_eco.odb,,$(FLOW_DIR)/10_final.odb,\
-	  $(call flow_openroad,final.tcl,$(FLOW_DIR)/9_eco.odb,$(FLOW_DIR)/10_final.odb,$(FLOW_BOTH) STAGE_OUT_DIR=$(FLOW_DIR) STAGE_REPORTS=$(FLOW_DIR)/reports/final))
+final: balance
+	$(call flow_stage,final,$(FLOW_SCRIPTS)/final.tcl $(FLOW_LATE) $(FLOW_DIR)/9_balance.odb,,$(FLOW_DIR)/10_final.odb,\
+	  $(call flow_openroad,final.tcl,$(FLOW_DIR)/9_balance.odb,$(FLOW_DIR)/10_final.odb,$(FLOW_BOTH) STAGE_OUT_DIR=$(FLOW_DIR) STAGE_REPORTS=$(FLOW_DIR)/reports/final))
 	@cat $(FLOW_DIR)/reports/final/summary.rpt
 
 # GDS, streamed by the platform's KLayout script with its layer map. The DEF goes into the
