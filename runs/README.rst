@@ -356,6 +356,36 @@ named). "Not recorded" means that the run's record gives no figure.
      - 0 router violations, 0 antenna; sign-off ``routing``, ``drc`` and ``lvs`` passed
      - 8,566.6 (sign-off run ``e7b``)
      - ``eco_trials.rst``
+   * - G1
+     - clean clone of 2d99337 (RTL 56dc1c8), every stage from synthesis
+     - detailed route, ECO by threshold swaps only (2 setup, 25 hold), final
+     - +11.6 (final stage)
+     - 0 (final stage)
+     - -3.5 (final stage, FF, ``psum0.ram/wd_in[8]``)
+     - 0
+     - 0 router violations
+     - not recorded
+     - ``g1_reset_mends.rst``
+   * - G1e
+     - G1's routed database, ``make layout views ECO_REROUTE=1``
+     - ECO with 52 hold cells and 27 swaps, every signal wire routed again, final, GDS, views; record run ``g1r``
+     - +11.3 (sign-off ``g1r``)
+     - 0 (sign-off ``g1r``)
+     - +6.2 (sign-off ``g1r``, FF)
+     - not printed by the incremental global route
+     - 0 router violations, 0 antenna; sign-off ``routing``, ``drc`` and ``lvs`` passed
+     - 8,611.25 (sign-off run ``g1r``)
+     - ``g1_reset_mends.rst``
+   * - G1b
+     - G1e's database, ``make layout views`` with the balance stage (f51d13b)
+     - six ``cfg_clk`` balance swaps, final, GDS, views; release run of G1
+     - +11.3 (release run of G1)
+     - 0 (release run of G1)
+     - +4.9 (release run of G1, FF)
+     - as G1e
+     - 0 router violations, 0 antenna; sign-off ``drc`` passed, 0 violations
+     - 8,611.25 (release run of G1)
+     - ``g1_reset_mends.rst``
 
 Sign-off runs
 -------------
@@ -435,3 +465,19 @@ Sign-off runs
      - as ``e7``
      - clocks, gatesim, power, ir, placement, structure, grid, macros
      - partial: 8 passed (``eco_trials.rst``)
+   * - ``bench3``
+     - 5f6ba9d (RTL 56dc1c8)
+     - lock, design, bench (nine runs)
+     - partial, all passed (``doc/verification.rst``)
+   * - ``function3``
+     - 5f6ba9d (RTL 56dc1c8)
+     - lock, design, bench, coverage, mutants
+     - partial, all passed, one equivalent survivor (``doc/verification.rst``)
+   * - ``g1r``
+     - e918fb0, on G1e's final database, by ``make signoff``
+     - every check, ``--record``
+     - passed: 29 passed; record not applicable while recording; own checks 7 of 9, ``cfg_clk`` balance failed at SS and FF (``g1_reset_mends.rst``)
+   * - release run of G1
+     - 7c74042 (tag ``v1.1``), on G1b's final database, by ``make signoff``
+     - every check, ``--release``
+     - passed: 30 passed, own checks 9 of 9 (``g1_reset_mends.rst``)
