@@ -376,9 +376,11 @@ The core does not know which of its edges is a ``cfg_clk`` edge. Requests
 from ``cfg_clk`` to the core are therefore toggles: the ``csr_block``
 toggles a register once per request and the core acts when its copy differs.
 Responses from the core are toggles too, so that no pulse length matters.
-While either domain is in reset the receiving copy follows its toggle and no
-request is raised, and each domain's reset state is passed to the other
-before its toggle clears.
+While either domain is in reset the core's copy of the request toggle
+follows it and no request is raised. Every request that reaches the core is
+answered once: by the core, or with an error when a core reset meets it
+unanswered. The response toggle survives a core reset, and only a
+``cfg_clk`` reset, which ends the access without a response, clears it.
 
 Each reset is active low and synchronous to its own clock. It is registered
 twice on entry and twice more, and the last register drives its domain's
