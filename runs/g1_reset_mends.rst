@@ -155,8 +155,11 @@ each swap narrows the worse corner's gap::
 
 At FF the first swap gained 1.9 ps and each later one under 1 ps, and the
 chain has no swap left. A larger gap would need a buffer more or less, which
-the stage does not make. Its stop when the gap stays above 10 ps was not
-seen to fail. After the final
+the stage does not make. Its stop when the gap stays above 10 ps was seen
+to fail on a bad input: on a copy of ``9_eco.odb`` with the six buffers
+swapped to RVT it measured +66.4 ps (SS) and +28.3 ps (FF), found no LVT
+buffer to swap and stopped with ``balance: cfg_clk's mean arrival is still
+66.4 ps from core_clk's``. After the final
 stage: setup +11.3 ps, hold +4.9 ps.
 
 Release run
@@ -215,7 +218,6 @@ worst hold moved from the SRAM pins to a ``cfg_clk`` to ``core_clk``
 crossing once the balance swaps had made ``cfg_clk`` earlier. The worst hold
 in ``shift`` is +6.2 ps at ``psum1.ram/addr_in[6]``.
 
-Not run or not checked: the stop of the balance stage when a gap stays
-above 10 ps, and a rebuild of G1 from a clean clone at 7c74042 (G1's stages
-ran in a clone of 2d99337, and the ECO and balance stages again in the
-project folder, on the same build).
+Not run: a rebuild of G1 from a clean clone at 7c74042. G1's stages ran
+in a fresh clone of 2d99337, and the ECO and balance stages again in the
+project folder on the same build.

@@ -14,10 +14,10 @@ with seven SRAM macros and two butterflies.
 SIGNOFF_RECORD=--release` in the project folder ran `signoff run
 signoff/peq_solver.toml --release` and the own checks side by side on G1's
 database and ended `SIGNOFF PASS peq_solver: 30 passed; not applicable:
-frozen, antenna, levels, faults`, with `own checks: 9 passed, 0 failed`. The pending list is empty. The
-RTL is frozen at commit 56dc1c8 with the outline 202.392 x 184.41 um (core
-200.232 x 182.25 um). Figures below come from that run, the release run of
-G1, unless a row names another.
+frozen, antenna, levels, faults`, with `own checks: 9 passed, 0 failed`.
+The pending list is empty. The RTL is frozen at commit 56dc1c8 with the
+outline 202.392 x 184.41 um (core 200.232 x 182.25 um). Figures below come
+from that run, the release run of G1, unless a row names another.
 
 Release 1.1 replaces release 1.0 (commit bd48aef, tag `v1.0`, run F2). It
 mends the resync after a core reset alone, the answer of a core access that
@@ -109,8 +109,6 @@ Open:
   no input can show (`doc/verification.rst`).
 - From a random start, immediate assertions in the accumulator and the
   scheduler fire before reset has acted (`doc/verification.rst`).
-- `make ci` takes @CI@ minutes on a clean clone, above an aim of 20; global
-  placement alone takes about 9 minutes.
 
 Flat timing across a hierarchy does not apply: the block is one flat level
 with no hardened blocks inside.
@@ -152,10 +150,13 @@ model and unit tests, the function checks and the flow run side by side, and
 each writes its log to `build/logs/ci`, which is printed if that step fails.
 `make signoff` builds everything from the RTL to GDS and the hand-off views
 (`make views`, listed in `doc/integration.rst`), runs the whole `signoff
-run` and the own checks side by side, and prints both verdicts. Other targets: `make views-release` (copies the views to `views/` for a
-release commit), `make
-cases`, `make place`, `make layout`, `make bench`, `make fourstate`, `make
-scanshift`.
+run` and the own checks side by side, and prints both verdicts. Other
+targets: `make views-release` (copies the views to `views/` for a release
+commit), `make cases`, `make place`, `make layout`, `make bench`, `make
+fourstate` and `make scanshift`.
+
+A clean-clone `.ci/run` of commit febe209 with an empty HOME passed in 804 s
+(13 minutes). The commits after it change only documents.
 
 Tools needed: the `signoff` command (the project's sign-off), OpenROAD-flow-
 scripts with OpenROAD, Yosys (read_slang built in) and KLayout, Verilator,
