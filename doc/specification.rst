@@ -399,7 +399,8 @@ A register group with a reset value opens its clock gate during reset.
        reset), the core status, counters and interrupt bits
    * - ``cfg_rst_n``
      - 8 ``cfg_clk`` cycles
-     - the AXI4-Lite slave and the configuration registers
+     - the AXI4-Lite slave, the configuration registers, the response
+       toggle and the accumulator's record of an open probe
 
 The lengths cover the four registers on the way in and the toggles' copies
 in the other domain, with margin.

@@ -4,7 +4,7 @@
 // It also owns both banks' ports for the engine's load (read, then clear) and for the sweeps after a
 // core reset and after an abort, and drops beats up to a TLAST when it must find the start of a probe.
 // Whether a probe is open is kept through a core reset alone, so the rest of a probe that the reset
-// cut is dropped however the sender spaces its beats.
+// cut is dropped however the sender spaces its beats. A cfg reset clears that record.
 module probe_accumulator (
   input  logic              clk,
   input  logic              reset,
@@ -68,7 +68,6 @@ module probe_accumulator (
 
   // Boundary register
   logic        beat_valid;
-  logic        tvalid_seen;
   logic [15:0] beat_i;
   logic [15:0] beat_q;
   logic [10:0] beat_index;
@@ -78,7 +77,6 @@ module probe_accumulator (
   logic        beat_clk;
 
   wire beat_accept = probe_tvalid & probe_tready;
-  wire block_reset = reset & cfg_reset;
 
   clock_gate beat_gate (
     .clk        (clk),
@@ -103,10 +101,6 @@ module probe_accumulator (
     else begin
       beat_valid <= beat_accept;
     end
-  end
-
-  always_ff @(posedge clk) begin
-    tvalid_seen <= probe_tvalid;
   end
 
   // Request registers
@@ -235,10 +229,13 @@ module probe_accumulator (
       abort_tail_next = 1'b0;
     end
     if (reset_sweep_end) begin
-      resync_next = mid_probe | (stream_unknown & tvalid_seen);
+      resync_next = mid_probe;
     end
     if (abort_sweep_end) begin
       abort_tail_next = mid_probe;
+    end
+    if (cfg_reset) begin
+      resync_next = 1'b0;
     end
   end
 
@@ -255,22 +252,14 @@ module probe_accumulator (
 
   // Open probe record
   // A core reset alone leaves it, and a beat taken on the edge where the reset acts still counts.
-  // Both resets together clear it, as at power-up, and the stream's state is then unknown until
-  // the sweep ends, so a beat waiting there is taken for the rest of a cut probe.
-  logic stream_unknown;
-
+  // Only a cfg reset can settle it at power-up, so a cfg reset clears it, alone or with the core
+  // reset, and the block then takes the stream to be between probes.
   always_ff @(posedge clk) begin
-    if (block_reset) begin
+    if (cfg_reset) begin
       mid_probe <= 1'b0;
-      stream_unknown <= 1'b1;
     end
-    else begin
-      if (beat_accept) begin
-        mid_probe <= ~probe_tlast;
-      end
-      if (reset_sweep_end) begin
-        stream_unknown <= 1'b0;
-      end
+    else if (beat_accept) begin
+      mid_probe <= ~probe_tlast;
     end
   end
 
