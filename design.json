@@ -62,7 +62,9 @@
       "+test=sets",
       "+test=coef_reset",
       "+test=resets",
-      "+test=reset_cuts"
+      "+test=reset_cuts",
+      "+test=power_up +order=cfg_first",
+      "+test=power_up +order=core_first"
     ]
   },
   "spec": "doc/specification.rst",

@@ -895,6 +895,7 @@ module peq_solver_tb;
     core_rst_n = 1'b0;
     cfg_rst_n = 1'b0;
     both_reset_pulse(0, 0);
+    $asserton;
     monitors_on = 1'b1;
   endtask
 
@@ -1656,11 +1657,11 @@ module peq_solver_tb;
     return {8'd0, 8'd0, 1'b1, 3'(summed), 1'b0, 3'(probes), modem};
   endfunction
 
-  function automatic void stream_full_probe(logic [7:0] modem);
-    if (stream_length + PROBE_BEATS > MAX_STREAM_BEATS)
+  function automatic void stream_probe(logic [7:0] modem, int beats);
+    if (stream_length + beats > MAX_STREAM_BEATS)
       stop("the probe stream is longer than the bench holds");
-    for (int subcarrier = 0; subcarrier < PROBE_BEATS; subcarrier++) begin
-      stream_beats[stream_length] = {7'd0, subcarrier == PROBE_BEATS - 1, modem, 20'd0, 1'b0, 11'(subcarrier),
+    for (int subcarrier = 0; subcarrier < beats; subcarrier++) begin
+      stream_beats[stream_length] = {7'd0, subcarrier == beats - 1, modem, 20'd0, 1'b0, 11'(subcarrier),
                                      16'(3 * subcarrier), 16'h2000};
       stream_gate[stream_length] = -1;
       stream_length++;
@@ -1703,8 +1704,8 @@ module peq_solver_tb;
     int errors_before = error_count;
 
     fresh_block();
-    stream_full_probe(CUT_MODEM);
-    stream_full_probe(CUT_MODEM);
+    stream_probe(CUT_MODEM, PROBE_BEATS);
+    stream_probe(CUT_MODEM, PROBE_BEATS);
     reg_write(REG_PUSH, {21'd0, 3'd2, CUT_MODEM});
     probe_stop = CUT_BEAT;
     wait_stream_sent();
@@ -1778,8 +1779,8 @@ module peq_solver_tb;
     int errors_before = error_count;
 
     fresh_block();
-    stream_full_probe(CUT_MODEM);
-    stream_full_probe(CUT_MODEM);
+    stream_probe(CUT_MODEM, PROBE_BEATS);
+    stream_probe(CUT_MODEM, PROBE_BEATS);
     reg_write(REG_PUSH, {21'd0, 3'd2, CUT_MODEM});
     probe_stop = PROBE_BEATS;
     wait_stream_sent();
@@ -1895,9 +1896,135 @@ module peq_solver_tb;
     twiddle_cuts(1'b0);
   endtask
 
+  // Power-up with the resets one at a time, then a core reset alone and both
+  // resets together with the receiver between probes
+  localparam logic [7:0] FIRST_MODEM = 8'd21;
+  localparam int SHORT_PROBE_BEATS = 40;
+  localparam int BURST_PROBE_BEATS = 7;
+
+  bit idle_ready_watch = 1'b0;
+
+  always @(negedge core_clk)
+    if (idle_ready_watch && probe_tready !== 1'b0) begin
+      fail($sformatf("probe_tready %b with an empty queue after the resets", probe_tready));
+      idle_ready_watch = 1'b0;
+    end
+
+  task automatic resets_in_order(bit cfg_first);
+    int delay;
+    if (cfg_first) begin
+      cfg_reset_pulse();
+      delay = $urandom_range(60, 25);
+      core_wait(delay);
+      core_reset_pulse();
+      $display("%s: cfg reset, core reset %0d cycles after its release", run_name, delay);
+    end else begin
+      core_reset_pulse();
+      delay = $urandom_range(59, 20);
+      core_wait(delay);
+      cfg_reset_pulse();
+      $display("%s: core reset, cfg reset %0d cycles after its release", run_name, delay);
+    end
+  endtask
+
+  // The pins stay high for the first cycles, so the block runs from its
+  // random start state before either reset reaches it.
+  task automatic power_up(bit cfg_first);
+    core_rst_n = 1'b1;
+    cfg_rst_n = 1'b1;
+    core_wait(CORE_RESET_CYCLES);
+    resets_in_order(cfg_first);
+    $asserton;
+    monitors_on = 1'b1;
+  endtask
+
+  // Empty queue through the sweep, then a probe that must be summed
+  task automatic first_probe_after(string what);
+    idle_ready_watch = 1'b1;
+    wait_after_release(2300);
+    reg_check(REG_STATUS, '0, '1, {"STATUS ", what});
+    idle_ready_watch = 1'b0;
+    reg_write(REG_PUSH, {21'd0, 3'd2, FIRST_MODEM});
+    rewind_stream();
+    stream_length = 0;
+    stream_probe(FIRST_MODEM, SHORT_PROBE_BEATS);
+    probe_stop = stream_length;
+    wait_stream_sent();
+    core_wait(8);
+    reg_check(REG_HEAD, head_value(1, FIRST_MODEM, 2), '1, {"HEAD after the first probe ", what});
+    reg_check(REG_DROPPED, '0, '1, {"DROPPED after the first probe ", what});
+  endtask
+
+  task automatic test_power_up(bit cfg_first);
+    logic [7:0] core_reset_modem = 8'd42;
+    logic [7:0] burst_modem = 8'd63;
+    logic [31:0] count;
+    longint start;
+    int raise;
+    watchdog_cycles = 60_000;
+
+    power_up(cfg_first);
+    first_probe_after("after power-up");
+
+    // A random start leaves a probe open only now and then, so the same
+    // order is repeated with the receiver stopped in the middle of a probe.
+    stream_probe(FIRST_MODEM, SHORT_PROBE_BEATS);
+    probe_stop = stream_length - SHORT_PROBE_BEATS / 2;
+    wait_stream_sent();
+    resets_in_order(cfg_first);
+    first_probe_after("after the resets in order with a probe open");
+
+    // The request of the burst below starts a solve
+    load_case("reset");
+    ensure_twiddles();
+
+    // Core reset alone, probe raised during the sweep
+    align_tick();
+    core_reset_pulse();
+    wait_after_release(40);
+    reg_write(REG_PUSH, {21'd0, 3'd2, core_reset_modem});
+    raise = $urandom_range(1600, 200);
+    wait_after_release(raise);
+    stream_probe(core_reset_modem, SHORT_PROBE_BEATS);
+    probe_stop = stream_length;
+    wait_stream_sent();
+    core_wait(8);
+    $display("%s: core reset alone, probe raised %0d cycles after the release", run_name, raise);
+    reg_check(REG_HEAD, head_value(1, core_reset_modem, 2), '1, "HEAD after a probe raised in the sweep after a core reset");
+    reg_check(REG_DROPPED, '0, '1, "DROPPED after a probe raised in the sweep after a core reset");
+
+    // Both resets, burst raised during the sweep and held to its TLAST
+    both_reset_pulse(0, 0);
+    raise = $urandom_range(1600, 100);
+    wait_after_release(raise);
+    stream_probe(burst_modem, BURST_PROBE_BEATS);
+    probe_stop = stream_length;
+    core_wait(30);
+    reg_write(REG_PUSH, {21'd0, 3'd1, burst_modem});
+    wait_stream_sent();
+    core_wait(8);
+    $display("%s: both resets, burst raised %0d cycles after the release", run_name, raise);
+    reg_check(REG_HEAD, '0, '1, "HEAD after a burst raised in the sweep after both resets");
+    reg_check(REG_STATUS, '0, 32'h0000_001F, "queue after a burst raised in the sweep after both resets");
+    reg_check(REG_DROPPED, '0, '1, "DROPPED after a burst raised in the sweep after both resets");
+    start = core_cycle;
+    do begin
+      reg_read(REG_STARTED, count);
+      if (core_cycle - start > 1000) begin
+        fail("no solve started after the burst's request completed");
+        break;
+      end
+    end while (count !== 1);
+  endtask
+
   initial begin
     string test;
+    string order;
     int seed = 1;
+    // RTL assertions hold only once the resets have acted, and a random
+    // start state trips them at time zero. power_on_reset and power_up turn
+    // them on when both resets have acted.
+    $assertoff;
     clear_set_faults();
     for (int entry = 0; entry < MAX_STREAM_BEATS; entry++)
       stream_gate[entry] = -1;
@@ -1906,7 +2033,11 @@ module peq_solver_tb;
     if ($value$plusargs("seed=%d", seed))
       void'($urandom(seed));
     void'($value$plusargs("cases=%s", case_root));
-    run_name = $sformatf("test=%s", test);
+    if (!$value$plusargs("order=%s", order))
+      order = "cfg_first";
+    if (order != "cfg_first" && order != "core_first")
+      stop($sformatf("unknown reset order %s", order));
+    run_name = test == "power_up" ? $sformatf("test=%s order=%s", test, order) : $sformatf("test=%s", test);
     case (test)
       "workload": test_workload();
       "backpressure": test_backpressure();
@@ -1917,6 +2048,7 @@ module peq_solver_tb;
       "abort": test_abort();
       "sets": test_sets();
       "reset_cuts": test_reset_cuts();
+      "power_up": test_power_up(order == "cfg_first");
       default: stop($sformatf("unknown test %s", test));
     endcase
     core_wait(20);

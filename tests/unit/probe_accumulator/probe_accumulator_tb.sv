@@ -146,6 +146,7 @@ module probe_accumulator_tb;
   int    gap_percent = 30;
   bit    hold_stream = 1'b0;
   bit    beat_at_reset = 1'b0;
+  bit    send_one = 1'b0;
   beat_t presented;
   bit    took;
 
@@ -176,6 +177,15 @@ module probe_accumulator_tb;
         beat_at_reset = 1'b0;
         hold_stream = 1'b1;
       end
+      // One beat while the stream is held
+      if (send_one && !probe_tvalid && stream.size() > 0) begin
+        presented = stream.pop_front();
+        probe_tdata = {presented.excluded, presented.index, presented.q, presented.i};
+        probe_tuser = presented.modem;
+        probe_tlast = presented.last;
+        probe_tvalid = 1'b1;
+        send_one = 1'b0;
+      end
     end
   end
 
@@ -202,6 +212,13 @@ module probe_accumulator_tb;
   function automatic void push_range(logic [7:0] modem, int first, int final_index, int mode, int excluded_percent);
     for (int k = first; k <= final_index; k++) begin
       push_beat(modem, k, k == final_index, mode, excluded_percent);
+    end
+  endfunction
+
+  // A probe cut before its TLAST
+  function automatic void push_cut(logic [7:0] modem, int first, int final_index);
+    for (int k = first; k <= final_index; k++) begin
+      push_beat(modem, k, 1'b0, 0, 0);
     end
   endfunction
 
@@ -239,9 +256,7 @@ module probe_accumulator_tb;
   bit          ref_resync;
   bit          ref_abort_tail;
   bit          ref_mid_probe = 1'b0;
-  bit          ref_stream_unknown = 1'b1;
-  int          ref_sweep_cycles;
-  bit          ref_tvalid_at_sweep_end;
+  bit          ref_record_known = 1'b0;
   int          dropped_expected = 0;
   int          dropped_seen = 0;
   int          done_seen = 0;
@@ -251,6 +266,16 @@ module probe_accumulator_tb;
   bit          took_before = 1'b0;
   logic        reset_before = 1'b0;
   int          reset_edge_beats = 0;
+  logic        cfg_reset_before = 1'b0;
+  int          cfg_reset_beats = 0;
+  bit          last_take_in_cfg_reset = 1'b0;
+  int          beats_on_last_cfg_reset_edge = 0;
+  int          beats_after_cfg_reset_edge = 0;
+
+  // The unit's state is random until its first core reset has acted, so nothing is judged
+  // before then. The pin has been low for six edges once the unit's outputs show the reset.
+  bit          armed = 1'b0;
+  int          core_pin_low_edges = 0;
 
   function automatic logic [18:0] saturate_add(logic [18:0] total, logic [15:0] sample);
     int wide = int'($signed(total)) + int'($signed(sample));
@@ -324,111 +349,131 @@ module probe_accumulator_tb;
   endfunction
 
   always @(posedge clk) begin
-    // Handshake rules
-    took = probe_tvalid && probe_tready;
-    if (took && took_before) begin
-      fail("beats taken in two consecutive cycles");
+    core_pin_low_edges = rst_n ? 0 : core_pin_low_edges + 1;
+    if (core_pin_low_edges >= 6) begin
+      armed = 1'b1;
     end
-    took_before = took;
-    if (took && reset && !reset_before) begin
-      reset_edge_beats++;
-    end
-    if (probe_tready && ((reset && reset_before) || ref_state == REF_SWEEP || ref_state == REF_ABORTING)) begin
-      fail($sformatf("probe_tready high in state %s", ref_state.name()));
-    end
-    if (dut.sum_ready && dut.stage_bypass) begin
-      bypass_uses++;
-    end
-
     reset_before <= reset;
-    if (reset) begin
-      ref_state = REF_SWEEP;
-      ref_sweep_cycles = 0;
-      ref_resync = 1'b0;
-      ref_abort_tail = 1'b0;
-      ref_summed = 0;
-      pending_valid = 1'b0;
-      clear_model(0);
-      clear_model(1);
-      if (accumulator_ready && reset_before) begin
-        fail("accumulator_ready high during reset");
+    cfg_reset_before <= cfg_reset;
+    took = probe_tvalid && probe_tready;
+
+    if (armed) begin
+      // Beats at the end of a cfg reset
+      if (cfg_reset_before && !cfg_reset) begin
+        if (took_before) begin
+          beats_on_last_cfg_reset_edge++;
+        end
+        if (took) begin
+          beats_after_cfg_reset_edge++;
+        end
       end
 
-      // Open probe record
-      // A core reset alone keeps it, and a beat taken on the reset's first edge still counts.
-      // Both resets together clear it, and the sweep's end then goes by probe_tvalid.
-      if (took) begin
-        ref_mid_probe = !probe_tlast;
+      // Handshake rules
+      if (took && took_before) begin
+        fail("beats taken in two consecutive cycles");
       end
-      if (cfg_reset) begin
-        ref_mid_probe = 1'b0;
-        ref_stream_unknown = 1'b1;
+      took_before = took;
+      if (took && reset && !reset_before) begin
+        reset_edge_beats++;
+      end
+      if (took) begin
+        last_take_in_cfg_reset = cfg_reset;
+        if (cfg_reset) begin
+          cfg_reset_beats++;
+        end
+      end
+      if (probe_tready && ((reset && reset_before) || ref_state == REF_SWEEP || ref_state == REF_ABORTING)) begin
+        fail($sformatf("probe_tready high in state %s", ref_state.name()));
+      end
+      if (dut.sum_ready && dut.stage_bypass) begin
+        bypass_uses++;
+      end
+
+      if (reset) begin
+        ref_state = REF_SWEEP;
+        ref_resync = 1'b0;
+        ref_abort_tail = 1'b0;
+        ref_summed = 0;
+        pending_valid = 1'b0;
+        clear_model(0);
+        clear_model(1);
+        if (accumulator_ready && reset_before) begin
+          fail("accumulator_ready high during reset");
+        end
+
+        // A core reset alone keeps the open-probe record, and a beat taken on the reset's first
+        // edge still counts
+        if (took) begin
+          ref_mid_probe = !probe_tlast;
+        end
+      end
+      else begin
+        if (ref_state == REF_SWEEP && accumulator_ready) begin
+          compare_bank(0, "after the reset sweep");
+          compare_bank(1, "after the reset sweep");
+          // Before the first cfg reset the record is random, and the bench sends no beat then
+          ref_resync = ref_record_known && ref_mid_probe;
+          ref_state = REF_IDLE;
+        end
+
+        if (accumulate_abort && ref_state == REF_ACTIVE) begin
+          ref_state = REF_ABORTING;
+          clear_model(ref_bank);
+        end
+
+        if (pending_valid) begin
+          judge(pending);
+        end
+        pending_valid = took;
+        pending = {probe_tuser, probe_tlast, probe_tdata[43], probe_tdata[42:32], probe_tdata[31:16], probe_tdata[15:0]};
+
+        if (accumulate_start) begin
+          if (ref_state != REF_IDLE) begin
+            fail("accumulate_start outside idle");
+          end
+          ref_state = REF_ACTIVE;
+          ref_bank = int'(accumulate_bank);
+          ref_modem = accumulate_modem;
+          ref_probes = int'(accumulate_probes);
+          ref_summed = 0;
+        end
+
+        if (accumulate_done) begin
+          done_seen++;
+          if (ref_state != REF_COMPLETE) begin
+            fail($sformatf("accumulate_done in state %s", ref_state.name()));
+          end
+          compare_bank(ref_bank, "at accumulate_done");
+          ref_state = REF_IDLE;
+        end
+
+        if (abort_done) begin
+          abort_done_seen++;
+          if (ref_state != REF_ABORTING) begin
+            fail($sformatf("abort_done in state %s", ref_state.name()));
+          end
+          compare_bank(ref_bank, "at abort_done");
+          ref_abort_tail = ref_mid_probe;
+          ref_state = REF_IDLE;
+        end
+
+        if (probe_dropped) begin
+          dropped_seen++;
+        end
+
+        // Updated last, since a beat taken with abort_done must not set the abort's tail
+        if (took) begin
+          ref_mid_probe = !probe_tlast;
+        end
       end
     end
-    else begin
-      if (ref_state == REF_SWEEP) begin
-        if (ref_sweep_cycles == 2047) begin
-          ref_tvalid_at_sweep_end = probe_tvalid;
-        end
-        ref_sweep_cycles++;
-      end
-      if (ref_state == REF_SWEEP && accumulator_ready) begin
-        compare_bank(0, "after the reset sweep");
-        compare_bank(1, "after the reset sweep");
-        ref_resync = ref_mid_probe || (ref_stream_unknown && ref_tvalid_at_sweep_end);
-        ref_stream_unknown = 1'b0;
-        ref_state = REF_IDLE;
-      end
 
-      if (accumulate_abort && ref_state == REF_ACTIVE) begin
-        ref_state = REF_ABORTING;
-        clear_model(ref_bank);
-      end
-
-      if (pending_valid) begin
-        judge(pending);
-      end
-      pending_valid = took;
-      pending = {probe_tuser, probe_tlast, probe_tdata[43], probe_tdata[42:32], probe_tdata[31:16], probe_tdata[15:0]};
-
-      if (accumulate_start) begin
-        if (ref_state != REF_IDLE) begin
-          fail("accumulate_start outside idle");
-        end
-        ref_state = REF_ACTIVE;
-        ref_bank = int'(accumulate_bank);
-        ref_modem = accumulate_modem;
-        ref_probes = int'(accumulate_probes);
-        ref_summed = 0;
-      end
-
-      if (accumulate_done) begin
-        done_seen++;
-        if (ref_state != REF_COMPLETE) begin
-          fail($sformatf("accumulate_done in state %s", ref_state.name()));
-        end
-        compare_bank(ref_bank, "at accumulate_done");
-        ref_state = REF_IDLE;
-      end
-
-      if (abort_done) begin
-        abort_done_seen++;
-        if (ref_state != REF_ABORTING) begin
-          fail($sformatf("abort_done in state %s", ref_state.name()));
-        end
-        compare_bank(ref_bank, "at abort_done");
-        ref_abort_tail = ref_mid_probe;
-        ref_state = REF_IDLE;
-      end
-
-      if (probe_dropped) begin
-        dropped_seen++;
-      end
-
-      // Updated last, since a beat taken with abort_done must not set the abort's tail
-      if (took) begin
-        ref_mid_probe = !probe_tlast;
-      end
+    // A cfg reset clears the record and ends a resync, also before the core's first reset.
+    // It is applied after the beat above, since a beat taken while it acts does not count.
+    if (cfg_reset) begin
+      ref_mid_probe = 1'b0;
+      ref_record_known = 1'b1;
+      ref_resync = 1'b0;
     end
   end
 
@@ -438,9 +483,10 @@ module probe_accumulator_tb;
   int    load_word_index[$];
   int    load_check_bank;
   int    load_check_index;
+  int    load_mismatches = 0;
 
   always @(posedge clk) begin
-    if (reset) begin
+    if (reset || !armed) begin
       load_due.delete();
       load_word_bank.delete();
       load_word_index.delete();
@@ -455,8 +501,11 @@ module probe_accumulator_tb;
           load_check_index = load_word_index.pop_front();
           void'(load_due.pop_front());
           if (load_data !== model[load_check_bank][load_check_index]) begin
-            fail($sformatf("load of bank %0d word %0d gave %h, expected %h", load_check_bank, load_check_index,
-                           load_data, model[load_check_bank][load_check_index]));
+            load_mismatches++;
+            if (load_mismatches <= 3) begin
+              fail($sformatf("load of bank %0d word %0d gave %h, expected %h", load_check_bank, load_check_index,
+                             load_data, model[load_check_bank][load_check_index]));
+            end
           end
           model[load_check_bank][load_check_index] = '0;
           loads_checked++;
@@ -478,6 +527,7 @@ module probe_accumulator_tb;
 
   // The engine is reset with the core, so the load stops at a reset
   task automatic load_whole_bank(int b);
+    load_mismatches = 0;
     for (int k = 0; k < 2048 && rst_n && !reset; k++) begin
       @(negedge clk);
       load_read = 1'b1;
@@ -487,6 +537,9 @@ module probe_accumulator_tb;
       load_read = 1'b0;
     end
     repeat (6) @(negedge clk);
+    if (load_mismatches > 3) begin
+      fail($sformatf("load of bank %0d gave %0d wrong words", b, load_mismatches));
+    end
   endtask
 
   // Scheduler side
@@ -587,11 +640,12 @@ module probe_accumulator_tb;
 
   // A failed case leaves the unit, the sender and the scoreboard apart, so all three start
   // again from both resets before the next case
-  int case_errors;
+  int case_errors = 0;
 
-  task automatic end_case();
+  task automatic end_case(string name);
     wait_stream_idle();
     if (errors > case_errors) begin
+      $display("CASE FAIL %s: %0d failed checks", name, errors - case_errors);
       stream.delete();
       hold_stream = 1'b0;
       @(negedge clk);
@@ -626,8 +680,68 @@ module probe_accumulator_tb;
     end
   endtask
 
+  // Power-up in the order named by +power_up, from whatever state the registers hold
+  string power_up_order = "together";
+
+  task automatic power_up();
+    void'($value$plusargs("power_up=%s", power_up_order));
+
+    // A pin held high since before power-up has left its entry registers idle. Without this a
+    // random entry state can raise a short reset of its own at time zero.
+    if (power_up_order != "together") begin
+      if (power_up_order == "cfg_then_core") begin
+        reset_entry.entry = 2'b11;
+        reset_entry.pipe = '0;
+      end
+      else begin
+        cfg_reset_entry.entry = 2'b11;
+        cfg_reset_entry.pipe = '0;
+      end
+    end
+
+    case (power_up_order)
+      "together": begin
+        rst_n = 1'b0;
+        cfg_rst_n = 1'b0;
+        repeat (16) @(negedge clk);
+        rst_n = 1'b1;
+        cfg_rst_n = 1'b1;
+      end
+      "cfg_then_core": begin
+        cfg_rst_n = 1'b0;
+        repeat (16) @(negedge clk);
+        cfg_rst_n = 1'b1;
+        repeat (20) @(negedge clk);
+        core_reset();
+      end
+      "core_then_cfg_in_sweep": begin
+        rst_n = 1'b0;
+        repeat (16) @(negedge clk);
+        rst_n = 1'b1;
+        repeat (400) @(negedge clk);
+        cfg_reset_alone();
+      end
+      "core_then_cfg_after_sweep": begin
+        rst_n = 1'b0;
+        repeat (16) @(negedge clk);
+        rst_n = 1'b1;
+        wait_ready();
+        @(negedge clk);
+        $display("power-up: resync_active %0d at the end of the sweep", resync_active);
+        cfg_reset_alone();
+        if (resync_active) begin
+          fail("power-up: resync_active still high after a cfg reset alone");
+        end
+      end
+      default: begin
+        $fatal(1, "FAIL probe_accumulator: unknown power-up order %s", power_up_order);
+      end
+    endcase
+  endtask
+
   // Scenarios
   int earlier_edge_beats;
+  int earlier_cfg_reset_beats;
 
   initial begin
     rst_n = 1'b1;
@@ -645,12 +759,31 @@ module probe_accumulator_tb;
       psum1.ram.mem[k] = {7'($urandom), $urandom};
     end
 
-    // Power-up sweep over random bank contents
-    both_resets();
-    wait_ready();
-    if (resync_active) begin
-      fail("resync after a reset with probe_tvalid low");
+    // The unit's immediate assertions hold only once its core reset has acted
+    $assertoff;
+    fork
+      begin
+        wait (armed);
+        $asserton;
+      end
+    join_none
+
+    // Power-up sweep over random bank contents, then a probe that must be summed whole.
+    // Where the order allows, the probe is raised during the sweep.
+    power_up();
+    push_range(8'h60, 0, 2047, 0, 1);
+    if (power_up_order != "core_then_cfg_after_sweep") begin
+      repeat (20) @(negedge clk);
+      if (!probe_tvalid || accumulator_ready) begin
+        fail("power-up: the first probe was not raised during the sweep");
+      end
     end
+    check_resync(1'b0, {"power-up, ", power_up_order});
+    start_request(0, 8'h60, 1);
+    wait_done();
+    load_whole_bank(0);
+    check_bank_zero(0, "after the power-up load");
+    end_case({"power-up ", power_up_order});
 
     // Four probes with a dropped one, hazards, a partial probe and saturation
     start_request(0, 8'h21, 4);
@@ -757,8 +890,7 @@ module probe_accumulator_tb;
     wait_done();
     wait_stream_idle();
     gap_percent = 20;
-
-    case_errors = errors;
+    end_case("opening sequence");
 
     // Core reset alone while the sender pauses in mid-probe: the tail after the sweep is dropped
     start_request(0, 8'h50, 1);
@@ -777,7 +909,7 @@ module probe_accumulator_tb;
     start_request(0, 8'h50, 1);
     push_range(8'h50, 0, 2047, 0, 0);
     wait_done();
-    end_case();
+    end_case("core reset in a paused probe");
 
     // A beat taken on the edge at which a core reset acts opens a probe.
     // The pin falls in a cycle with probe_tready high, and the reset acts four edges later, in
@@ -804,7 +936,7 @@ module probe_accumulator_tb;
     wait_stream_idle();
     push_range(8'h53, 0, 2047, 0, 0);
     wait_done();
-    end_case();
+    end_case("core reset with a beat on its edge");
 
     // Core reset alone between probes, with the next probe raised during the sweep and a cfg
     // reset alone in the probe before
@@ -824,21 +956,22 @@ module probe_accumulator_tb;
     check_resync(1'b0, "core reset between probes");
     start_request(0, 8'h51, 1);
     wait_done();
-    end_case();
+    end_case("core reset between probes");
 
-    // Both resets in mid-probe with the sender holding TVALID: the rest is dropped
+    // Both resets in mid-probe with the sender holding TVALID: the rest of the cut probe and
+    // the probe after it are both summed
     start_request(1, 8'h52, 2);
     push_range(8'h52, 0, 2047, 0, 0);
     push_range(8'h52, 0, 2047, 0, 0);
     repeat (1500) @(negedge clk);
     both_resets();
-    check_resync(1'b1, "both resets in mid-probe");
-    start_request(1, 8'h52, 1);
+    check_resync(1'b0, "both resets in mid-probe");
+    start_request(1, 8'h52, 2);
     wait_done();
-    end_case();
+    end_case("both resets in mid-probe");
 
-    // Both resets with the sender between probes: with nothing waiting at the sweep's end the
-    // next probe is summed whole, and a probe raised during the sweep is dropped up to its TLAST
+    // Both resets between probes, with the stream idle and with the next probe raised during
+    // the sweep: either way the next probe is summed whole
     start_request(0, 8'h54, 2);
     push_range(8'h54, 0, 2047, 0, 0);
     wait_stream_idle();
@@ -852,12 +985,164 @@ module probe_accumulator_tb;
     both_resets();
     repeat (1000) @(negedge clk);
     push_range(8'h54, 0, 2047, 0, 0);
-    check_resync(1'b1, "both resets between probes, next probe raised in the sweep");
-    wait_stream_idle();
+    repeat (20) @(negedge clk);
+    if (!probe_tvalid || accumulator_ready) begin
+      fail("both resets: the next probe was not raised during the sweep");
+    end
+    check_resync(1'b0, "both resets between probes, next probe raised in the sweep");
     start_request(0, 8'h54, 1);
-    push_range(8'h54, 0, 2047, 0, 0);
     wait_done();
-    end_case();
+    end_case("both resets between probes");
+
+    // Cfg reset alone in an open probe, then a core reset before the next beat: the rest of the
+    // probe is summed whole. In the second pass the last beat before the pause is taken while
+    // the cfg reset acts, so it must not open the record again.
+    for (int pass = 0; pass < 2; pass++) begin
+      start_request(1, 8'h55, 2);
+      push_range(8'h55, 0, 2047, 0, 0);
+      push_cut(8'h55, 0, 1199);
+      if (pass == 0) begin
+        wait_stream_idle();
+        check_summed(1, "before a cfg reset in a paused probe");
+        cfg_reset_alone();
+      end
+      else begin
+        while (stream.size() > 600) begin
+          @(negedge clk);
+        end
+        earlier_cfg_reset_beats = cfg_reset_beats;
+        fork
+          cfg_reset_alone();
+          begin
+            wait (cfg_reset);
+            repeat (6) @(negedge clk);
+            hold_stream = 1'b1;
+          end
+        join
+        repeat (10) @(negedge clk);
+        if (cfg_reset_beats == earlier_cfg_reset_beats || !last_take_in_cfg_reset) begin
+          fail("the last beat before the pause was not taken during the cfg reset");
+        end
+        check_summed(1, "after a cfg reset in a running probe");
+      end
+      compare_bank(1, "after a cfg reset alone in a probe");
+      hold_stream = 1'b1;
+      push_range(8'h55, 1200, 2047, 0, 0);
+      repeat (20) @(negedge clk);
+      core_reset();
+      check_resync(1'b0, "cfg reset in an open probe, then a core reset");
+      start_request(1, 8'h55, 1);
+      hold_stream = 1'b0;
+      wait_done();
+      load_whole_bank(1);
+      end_case(pass == 0 ? "cfg reset in a paused probe, then a core reset"
+                         : "cfg reset with a beat taken during it, then a core reset");
+    end
+
+    // One beat taken around the last edge of a cfg reset alone, then a core reset. The beat opens
+    // the record only when it is taken after the cfg reset, and then the rest is dropped.
+    // The core reset before each pass is released on either phase of cfg_clk, which sets the
+    // parity of the unit's beat cycles against the cfg reset's edges.
+    beats_on_last_cfg_reset_edge = 0;
+    beats_after_cfg_reset_edge = 0;
+    for (int pass = 0; pass < 8; pass++) begin
+      @(negedge clk);
+      if (cfg_clk != pass[0]) begin
+        @(negedge clk);
+      end
+      core_reset();
+      wait_ready();
+
+      start_request(0, 8'h59, 1);
+      hold_stream = 1'b1;
+      push_cut(8'h59, 0, 0);
+      push_range(8'h59, 1, 2047, 0, 0);
+      push_range(8'h59, 0, 2047, 0, 0);
+      fork
+        cfg_reset_alone();
+        begin
+          wait (cfg_reset);
+          repeat (13 + pass / 2) @(posedge clk);
+          send_one = 1'b1;
+        end
+      join
+      while (send_one || probe_tvalid) begin
+        @(negedge clk);
+      end
+      repeat (20) @(negedge clk);
+
+      core_reset();
+      check_resync(!last_take_in_cfg_reset, $sformatf("beat at the end of a cfg reset, pass %0d", pass));
+      start_request(0, 8'h59, last_take_in_cfg_reset ? 2 : 1);
+      hold_stream = 1'b0;
+      wait_done();
+      load_whole_bank(0);
+      end_case($sformatf("beat at the end of a cfg reset, pass %0d", pass));
+    end
+    if (beats_on_last_cfg_reset_edge == 0 || beats_after_cfg_reset_edge == 0) begin
+      fail($sformatf("beats at the end of a cfg reset: %0d on its last edge, %0d on the edge after",
+                     beats_on_last_cfg_reset_edge, beats_after_cfg_reset_edge));
+    end
+    end_case("beats on both sides of a cfg reset's end");
+
+    // Cfg reset alone during a resync: the drop ends and the remaining beats form a probe
+    start_request(0, 8'h56, 2);
+    push_range(8'h56, 0, 2047, 0, 0);
+    push_cut(8'h56, 0, 899);
+    wait_stream_idle();
+    check_summed(1, "before a core reset in a paused probe");
+    core_reset();
+    check_resync(1'b1, "core reset in a paused probe, before a cfg reset");
+    push_cut(8'h56, 900, 1199);
+    wait_stream_idle();
+    if (!resync_active) begin
+      fail("resync ended before the cut probe's TLAST");
+    end
+    cfg_reset_alone();
+    if (resync_active) begin
+      fail("resync_active still high after a cfg reset alone");
+    end
+    start_request(0, 8'h56, 1);
+    push_range(8'h56, 1200, 2047, 0, 0);
+    wait_done();
+    end_case("cfg reset alone during a resync");
+
+    // Core reset alone in a paused probe, then a cfg reset alone during the sweep: no resync,
+    // and the rest of the probe, raised during the sweep, is summed whole
+    start_request(1, 8'h57, 2);
+    push_range(8'h57, 0, 2047, 0, 0);
+    push_cut(8'h57, 0, 899);
+    wait_stream_idle();
+    check_summed(1, "before a core reset and a cfg reset in its sweep");
+    core_reset();
+    repeat (400) @(negedge clk);
+    cfg_reset_alone();
+    push_range(8'h57, 900, 2047, 0, 0);
+    repeat (20) @(negedge clk);
+    if (!probe_tvalid || accumulator_ready) begin
+      fail("cfg reset in the sweep: the rest was not raised during the sweep");
+    end
+    check_resync(1'b0, "core reset in a paused probe, cfg reset in its sweep");
+    start_request(1, 8'h57, 1);
+    wait_done();
+    end_case("core reset in a paused probe, cfg reset in its sweep");
+
+    // Cfg reset alone during an abort's sweep: the rest of the cut probe is summed whole
+    start_request(0, 8'h58, 3);
+    push_range(8'h58, 0, 2047, 0, 0);
+    push_cut(8'h58, 0, 999);
+    wait_stream_idle();
+    check_summed(1, "before an abort in a paused probe");
+    abort_request();
+    repeat (200) @(negedge clk);
+    cfg_reset_alone();
+    wait_abort_done();
+    start_request(0, 8'h58, 1);
+    push_range(8'h58, 1000, 2047, 0, 0);
+    wait_done();
+    load_whole_bank(0);
+    check_bank_zero(0, "after the load");
+    end_case("cfg reset in an abort's sweep");
 
     if (dropped_seen != dropped_expected) begin
       fail($sformatf("probe_dropped pulsed %0d times, expected %0d", dropped_seen, dropped_expected));
@@ -867,6 +1152,8 @@ module probe_accumulator_tb;
     end
     $display("cycles %0d, beats summed %0d, bypasses %0d, saturations %0d, loads %0d, dropped probes %0d",
              cycle, beats_summed, bypass_uses, saturations, loads_checked, dropped_seen);
+    $display("beats on the last edge of a cfg reset %0d, on the edge after %0d", beats_on_last_cfg_reset_edge,
+             beats_after_cfg_reset_edge);
     if (errors == 0) begin
       $display("PASS probe_accumulator");
       $finish;
