@@ -189,7 +189,11 @@ Either reset can be applied alone, at any time:
 
 The order of release is free. The core starts nothing until the host pushes
 a request through the register block, and the transfers between the clocks
-are cleared on both sides while either reset is applied. After a core
+are cleared on both sides while either reset is applied. When the core reset
+comes first at power-up, the AXI4-Lite master must keep ``csr_bready`` and
+``csr_rready`` low until the cfg reset has acted, or the core must be reset
+again after it, because the register block's power-up state could otherwise
+pass the core an access (see the interface specification, Resets). After a core
 reset, an access to a core register that starts within 16 ``core_clk``
 cycles of ``core_rst_n`` rising can still complete with SLVERR and no
 effect, so the host should wait that long. After power-up the host must load the twiddle table while the engine

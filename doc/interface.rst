@@ -397,8 +397,8 @@ block drops exactly the rest of the probe that the reset cut.
 
 A ``cfg_clk`` reset, alone or with a core reset, clears the record, so
 that no probe is open, and ends a drop of the rest of a cut probe
-(``STATUS[9]`` falls). A beat accepted while the cfg reset acts does not
-count in the record. Only a cfg reset can settle the record at power-up,
+(``STATUS[9]`` falls). It does not end the drop that follows an abort. A
+beat accepted while the cfg reset acts does not count in the record. Only a cfg reset can settle the record at power-up,
 because a core reset alone keeps it, and it does so in either order of the
 two resets. Once both resets have been applied, together or one after the
 other in either order, and the sweep has ended, the next beat accepted
@@ -427,3 +427,12 @@ there. A solve
 that has started keeps the configuration that it captured, and the next
 solve uses the reset values unless the host writes new ones. Neither reset
 alone creates or repeats a request between the clocks.
+
+At power-up the register block runs from its power-up state until the cfg
+reset acts, and it can hold a response that no access asked for. If the
+AXI4-Lite master completes such a response, the block can then pass the
+core an access that no host made. A later core reset undoes what that
+access did, except a ``TWIDDLE`` write, and the host loads the table after
+power-up anyway. So when the core reset comes first at power-up, the master
+must keep ``csr_bready`` and ``csr_rready`` low until the cfg reset has
+acted, or the host must apply the core reset again after it.
