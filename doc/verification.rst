@@ -18,9 +18,11 @@ How the bench drives the block
 ``core_clk`` edge, so its rising edges line up with every second core edge, as
 the chip's divider delivers it. Inputs change on falling core edges and
 outputs are sampled there, which keeps the bench free of races on either
-clock. Every run starts with both resets low from time zero for exactly 16
-``core_clk`` cycles (8 ``cfg_clk`` cycles), and no output is judged before
-then.
+clock. Every run except ``power_up`` starts with both resets low from time
+zero for exactly 16 ``core_clk`` cycles (8 ``cfg_clk`` cycles), and no output
+is judged before then. The bench turns the RTL's immediate assertions off at
+time zero and on once both resets have acted, because they hold only after
+reset, so every run can also start from a random state.
 
 A case is a folder of ``$readmemh`` files that the reference model's case
 generator writes into ``tests/cases/``. For each case the bench loads the
@@ -171,14 +173,28 @@ Runs
        before to 12 after the handshake of a ``TWIDDLE`` write and of a
        ``TWIDDLE`` read, and every answer must agree with its effect.
      - R8, S2
+   * - ``+test=power_up +order=cfg_first``, ``+order=core_first``
+     - Both pins stay high for 16 cycles while the block runs from its start
+       state. Then the resets come one at a time: the cfg reset and the core
+       reset 25 to 60 cycles after its release, or the core reset and the
+       cfg reset 20 to 59 cycles after its release. 2,300 cycles after the
+       core release ``STATUS`` must read 0 and ``probe_tready`` must have
+       stayed low, and a 40-beat probe of modem 21 after a PUSH must be
+       summed (``HEAD`` 0x00009215, ``DROPPED`` 0). The same order is then
+       repeated with the receiver stopped in the middle of a probe, which
+       must not leave a resync. A probe raised during the sweep after a core
+       reset alone must be summed, and so must a 7-beat probe raised during
+       the sweep after both resets and pushed 30 cycles later, whose request
+       must then start a solve.
+     - S2
 
 Results
 -------
 
-All runs below were made with Verilator 5.046 in sign-off's bench check
-``bench3`` on commit ``5f6ba9d`` (RTL of ``56dc1c8``) at ``BUTTERFLIES`` = 2,
-with registers starting at zero. Each run also passed from all ones
-(``+verilator+rand+reset+1``).
+All runs below were made with Verilator 5.046 in the sign-off run
+``function4`` (``--only lock,design,bench,coverage,mutants``) on commit
+``d3dfea0`` (RTL of ``e8c6347``) at ``BUTTERFLIES`` = 2, with registers
+starting at zero.
 
 .. list-table::
    :header-rows: 1
@@ -187,52 +203,65 @@ with registers starting at zero. Each run also passed from all ones
      - Result
      - CPU time (s)
    * - ``+test=workload``
-     - pass, ``solve_interval`` 16,450 cycles (intervals 16,448, 16,450 and
-       16,398)
-     - 1.0
+     - pass, ``solve_interval`` 16,450 cycles
+     - 0.6
    * - ``+test=cases``
      - pass, 10 sets
-     - 1.7
+     - 1.4
    * - ``+test=backpressure +seed=1``
      - pass, 5 sets
-     - 1.3
+     - 1.2
    * - ``+test=registers``
      - pass
-     - 0.5
+     - 0.3
    * - ``+test=abort``
      - pass
-     - 1.0
+     - 0.7
    * - ``+test=sets``
      - pass, ``coef_in`` stalled at beat 4 while the new set was held
-     - 0.9
+     - 1.0
    * - ``+test=coef_reset``
      - pass
-     - 0.8
+     - 1.3
    * - ``+test=resets``
      - pass. A PUSH takes 10 ``core_clk`` cycles. A PUSH in the first cycle
        after a core reset alone answers SLVERR with no effect. Of the 12 core
        reset starts across a PUSH, 11 answered OKAY and 1 SLVERR.
-     - 2.5
+     - 2.8
    * - ``+test=reset_cuts``
      - pass. A ``TWIDDLE`` write answers SLVERR with the entry unchanged
        when ``core_rst_n`` falls up to the cycle of its handshake, and OKAY
        with the entry changed from one cycle after it. A ``TWIDDLE`` read
        answers SLVERR with zero data up to 2 cycles after its handshake.
-     - 1.2
+     - 0.9
+   * - ``+test=power_up +order=cfg_first``
+     - pass
+     - 0.1
+   * - ``+test=power_up +order=core_first``
+     - pass
+     - 0.1
 
-Together the nine runs take 10.4 s of CPU time. In the signoff run
-``function3`` on the same commit, coverage reached 98.9% of lines (1,415 of
-1,431) and 98.9% of branches, and the benches caught 29 of 30 drawn mutants
-and 20 of 20 in control logic. One drawn mutant survives there,
-``window_length[11]`` stuck at 0 in the noise count. It changes the count
-only for a window length above 2048, where no tap lies outside the window,
-the noise sum is zero and nothing is zeroed, so no input can show it.
+Together the eleven runs take 10.3 s of CPU time. In ``function4``
+coverage reached 98.9% of lines (1,411 of 1,427) and 98.9% of branches (529
+of 535), and the benches caught 29 of 30 drawn mutants and 20 of 20 in
+control logic. One drawn mutant survives there, ``window_length[11]`` stuck
+at 0 in the noise count. It changes the count only for a window length above
+2048, where no tap lies outside the window, the noise sum is zero and
+nothing is zeroed, so no input can show it.
 
-From a random start (``+verilator+rand+reset+2 +verilator+seed+1``) every
-run stops at time zero on an immediate assertion (``scheduler.sv`` line 634
-in ``bench3``'s build), before reset can act. The immediate assertions in
-``probe_accumulator`` and ``scheduler`` are guarded by the reset level only. The
-bench does not cover scan or a ``BUTTERFLIES`` value other than 2. Scan
+A random start matters for the power-up runs, so ``tests/powerup/run.sh``
+builds the bench with ``--x-initial unique`` and runs both orders from 20
+random starts (``+verilator+rand+reset+2``, seeds 1 to 20) and from all ones
+(``+verilator+rand+reset+1``). On ``e8c6347`` all 42 runs pass. On the RTL
+of release 1.1 (``56dc1c8``) all 42 fail: a random start left a probe open
+in seeds 12 and 20, and there, and in every run's repeat with a probe left
+open, the sweep ended in a resync (``STATUS`` 0x00000200, ``probe_tready``
+high with an empty queue) and the first probe was dropped (``HEAD``
+0x00008215). Every run's 7-beat probe after both resets was dropped too.
+Every one of the eleven runs was also run with that runner's build of
+``d3dfea0`` from seeds 1 and 2 and from all ones, and all 33 passed.
+
+The bench does not cover scan or a ``BUTTERFLIES`` value other than 2. Scan
 shift and the four-state state after reset have checks of their own, on the
 layout's netlist (``tests/scanshift``) and the synthesized netlist
 (``tests/fourstate``). The four-state check runs the ports idle after each
