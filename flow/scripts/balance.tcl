@@ -64,6 +64,9 @@ set out [open $reports/swaps.txt w]
 puts $out [join $swaps \n]
 close $out
 puts [format "cfg_clk balance: %d swaps, gap %+.1f ps (SS), %+.1f ps (FF) after" [llength $swaps] {*}$gaps]
+# Threshold swaps move the SS gap about four times as far as the FF gap, so a chain that
+# came out too long can run out of swaps at one corner. The stage then ends with the miss
+# printed, and the own clock check fails on it.
 if {[worst_gap $gaps] > 10} {
-  error "balance: cfg_clk's mean arrival is still [format %.1f [worst_gap $gaps]] ps from core_clk's"
+  puts [format "cfg_clk balance: MISS, cfg_clk's mean arrival is still %.1f ps from core_clk's (limit 10 ps)" [worst_gap $gaps]]
 }
