@@ -60,6 +60,58 @@ foreach name $buffers {
   puts [format "cfg_clk balance: %s to %s, gap %+.1f ps (SS), %+.1f ps (FF)" $name $stem$to {*}$gaps]
 }
 
+# Setup into cfg_clk
+# The ECO stage repairs hold before this stage, with cfg_clk still late. In run G2 it put
+# three RVT hold cells on the path from scan_in[0] to cfg_reset_pipe.pipe[0], and with
+# cfg_clk earlier that path missed setup by 6.9 ps here and by 30.0 ps in sign-off, whose
+# port budgets count from another reference register. Hold cells on a cfg_clk path under
+# the setup margin take the next faster flavour, one at a time, while the endpoint's hold
+# keeps the ECO stage's margin.
+set setup_margin 30
+set hold_margin 8
+
+proc faster_master {name} {
+  if {![regexp {^(.*)_ASAP7_75t_(R|L)$} $name -> base flavour]} { return "" }
+  return ${base}_ASAP7_75t_[dict get {R L L SL} $flavour]
+}
+
+set late_paths {}
+foreach path [find_timing_paths -path_delay max -corner slow -group_path_count 20 -endpoint_path_count 1] {
+  if {[sta::time_sta_ui [$path slack]] >= $setup_margin} continue
+  if {[get_name [$path target_clk]] ne "cfg_clk"} continue
+  set cells {}
+  foreach pin [[$path path] pins] {
+    if {[llength [get_ports -quiet [get_full_name $pin]]]} continue
+    set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+    if {[string match HB* [[$inst getMaster] getName]] && [lsearch $cells [$inst getName]] < 0} {
+      lappend cells [$inst getName]
+    }
+  }
+  lappend late_paths [list [get_full_name [$path pin]] $cells]
+}
+
+foreach entry $late_paths {
+  lassign $entry end_name cells
+  set end [get_pins $end_name]
+  foreach name $cells {
+    set setup [get_property $end slack_max]
+    if {$setup >= $setup_margin} break
+    set old [[[$block findInst $name] getMaster] getName]
+    set new [faster_master $old]
+    if {$new eq ""} continue
+    replace_cell $name $new
+    set hold [get_property $end slack_min]
+    if {$hold < $hold_margin} {
+      replace_cell $name $old
+      puts [format "cfg_clk balance: %s back to %s, hold %.1f ps at %s" $name $old $hold $end_name]
+      break
+    }
+    lappend swaps "$name $new"
+    puts [format "cfg_clk balance: %s to %s, setup %.1f ps and hold %.1f ps at %s" $name $new \
+      [get_property $end slack_max] $hold $end_name]
+  }
+}
+
 set out [open $reports/swaps.txt w]
 puts $out [join $swaps \n]
 close $out
