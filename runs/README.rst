@@ -386,6 +386,36 @@ named). "Not recorded" means that the run's record gives no figure.
      - 0 router violations, 0 antenna; sign-off ``drc`` passed, 0 violations
      - 8,611.25 (release run of G1)
      - ``g1_reset_mends.rst``
+   * - G2
+     - clean clone of e8c6347, every stage from synthesis, ``FLOW_THREADS=10``
+     - detailed route, ECO with 21 hold cells and 10 swaps, every signal wire routed again; the balance stage stopped the flow on a 11.5 ps miss at FF
+     - -6.0 (ECO stage, before repair); +14.8 after its swaps
+     - -15.1 (ECO stage, before repair)
+     - -7.3 (ECO stage, before repair, FF)
+     - 0 (global route)
+     - 0 router violations, 0 antenna (``eco_check.tcl``)
+     - not recorded
+     - ``g2_power_up.rst``
+   * - G2b
+     - G2's ECO database, ``make layout views`` at b95807f (balance miss printed)
+     - six ``cfg_clk`` balance swaps, final, GDS, views; record run ``g2r``
+     - -30.0 (sign-off ``g2r``, ``scan_in[0]`` to a scan input)
+     - -30.0 (sign-off ``g2r``)
+     - +8.2 (sign-off ``g2r``, FF)
+     - as G2
+     - 0 router violations; sign-off ``routing``, ``drc`` and ``lvs`` passed
+     - 8,582.4 (sign-off ``g2r``)
+     - ``g2_power_up.rst``
+   * - G2c
+     - G2's ECO database, ``make layout views`` at e5d7cd1 (hold cells on late ``cfg_clk`` paths made faster)
+     - six balance swaps and two hold-cell swaps, final, GDS, views; record run ``g2r2``
+     - +6.0 (sign-off ``g2r2``)
+     - 0 (sign-off ``g2r2``)
+     - +8.2 (sign-off ``g2r2``, FF)
+     - as G2
+     - 0 router violations; sign-off ``routing``, ``drc`` and ``lvs`` passed
+     - 8,582.4 (sign-off ``g2r2``)
+     - ``g2_power_up.rst``
 
 Sign-off runs
 -------------
@@ -481,3 +511,15 @@ Sign-off runs
      - 7c74042 (tag ``v1.1``), on G1b's final database, by ``make signoff``
      - every check, ``--release``
      - passed: 30 passed, own checks 9 of 9 (``g1_reset_mends.rst``)
+   * - ``function4``
+     - d3dfea0 (RTL e8c6347)
+     - lock, design, bench (eleven runs), coverage, mutants
+     - partial, all passed, one equivalent survivor (``doc/verification.rst``)
+   * - ``g2r``
+     - 7fe7341, on G2b's final database, by ``make signoff``
+     - every check, ``--record``
+     - failed: 28 passed; failed: slack (setup/func/SS -30.0 ps); own checks 8 of 9, ``clock_tree_ff`` failed (``g2_power_up.rst``)
+   * - ``g2r2``
+     - 6fb1ea2, on G2c's final database, by ``make signoff``
+     - every check, ``--record``
+     - passed: 29 passed; record not applicable while recording; own checks 8 of 9, ``clock_tree_ff`` failed (``g2_power_up.rst``)
