@@ -398,21 +398,22 @@ block drops exactly the rest of the probe that the reset cut.
 A ``cfg_clk`` reset, alone or with a core reset, clears the record, so
 that no probe is open, and ends a drop of the rest of a cut probe
 (``STATUS[9]`` falls). It does not end the drop that follows an abort. A
-beat accepted while the cfg reset acts does not count in the record. Only a cfg reset can settle the record at power-up,
-because a core reset alone keeps it, and it does so in either order of the
-two resets. Once both resets have been applied, together or one after the
-other in either order, and the sweep has ended, the next beat accepted
-starts a probe, even when the burst receiver raised it during the sweep, and
-no beat is dropped as the rest of a cut probe.
+beat accepted while the cfg reset acts does not count in the record. Only a
+cfg reset can settle the record at power-up, because a core reset alone
+keeps it, and it does so in either order of the two resets. Once both
+resets have been applied, together or one after the other in either order
+with no beat accepted between them, and the sweep has ended, the next beat
+accepted starts a probe, even when the burst receiver raised it during the
+sweep, and no beat is dropped as the rest of a cut probe.
 
 The block thus takes the stream to be between probes when a cfg reset ends.
 If a probe was open then, and a core reset acts or an abort's sweep ends
 before the next beat is accepted, the rest of that probe is taken for a
 whole probe: its beats are summed for the head request when their modem
-matches, and it is counted at its TLAST like any probe. Across a reset of both domains the burst receiver must
-therefore begin a new probe with the first beat that it sends after the
-resets, as it does when it is reset with the block, and never send the rest
-of a probe that it began before them.
+matches, and it is counted at its TLAST like any probe. Across a reset of
+both domains the burst receiver must therefore begin a new probe with the
+first beat that it sends after the resets, as it does when it is reset with
+the block, and never send the rest of a probe that it began before them.
 
 After a core reset the block also accepts and drops ``coef_in_*`` beats
 until its next ``coef_req_*`` handshake. The MAC must finish or drop every

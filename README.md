@@ -167,8 +167,9 @@ targets: `make views-release` (copies the views to `views/` for a release
 commit), `make cases`, `make place`, `make layout`, `make bench`, `make
 fourstate` and `make scanshift`.
 
-A clean-clone `.ci/run` of commit febe209 with an empty HOME passed in 804 s
-(13 minutes). The commits after it change only documents.
+A clean-clone `.ci/run` of commit 09ad7f7 with an empty HOME passed in 697 s
+(12 minutes): tests 178 s, function checks 213 s, flow 636 s, floorplan
+40 s, early sign-off 59 s. The commits after it change only documents.
 
 Tools needed: the `signoff` command (the project's sign-off), OpenROAD-flow-
 scripts with OpenROAD, Yosys (read_slang built in) and KLayout, Verilator,
