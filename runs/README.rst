@@ -523,3 +523,7 @@ Sign-off runs
      - 6fb1ea2, on G2c's final database, by ``make signoff``
      - every check, ``--record``
      - passed: 29 passed; record not applicable while recording; own checks 8 of 9, ``clock_tree_ff`` failed (``g2_power_up.rst``)
+   * - ``g2s``
+     - 0783f71, on G2c's final database, by ``make signoff``
+     - every check
+     - passed: 30 passed, ``record`` within 2% of ``g2r2``; own checks 8 of 9, ``clock_tree_ff`` failed (``g2_power_up.rst``)

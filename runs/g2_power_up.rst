@@ -214,6 +214,12 @@ failed (clock_tree_ff)``::
      - 11.38%
      - 14.27%
 
+A third run, ``g2s`` (``make signoff`` at 0783f71 on the same database),
+ended ``SIGNOFF PASS peq_solver: 30 passed; not applicable: frozen,
+antenna, levels, faults``, its ``record`` check holding the figures within
+2% of ``g2r2``'s, and the own checks again ``8 passed, 1 failed
+(clock_tree_ff)``.
+
 Setup and hold rest on the SRAMs' typical-only Liberty and are estimates.
 Sign-off's ``rtl`` check proved 6,660 of 6,663 registers' next states equal
 to the RTL of e8c6347 and left the rest to its 64 random runs, with no

@@ -17,7 +17,10 @@ sign-off run `g2r2`, `make signoff SIGNOFF_RECORD=--record` at commit
 antenna, levels, faults, record`, with `own checks: 8 passed, 1 failed
 (clock_tree_ff)`. `cfg_clk`'s mean arrival is 11.5 ps after `core_clk`'s at
 FF, against the specification's 10 ps, and `signoff/pending` lists it.
-Figures below come from `g2r2` unless a row names another.
+A further `make signoff` at commit 0783f71 on the same database (`g2s`)
+ended `SIGNOFF PASS peq_solver: 30 passed`, its `record` check within 2% of
+`g2r2`, with the same own-check result. Figures below come from `g2r2`
+unless a row names another.
 
 **Release 1.1** (commit 7c74042, tag `v1.1`, run G1) is the last release
 that passed every check with the release bars (`SIGNOFF PASS peq_solver: 30
