@@ -3,8 +3,9 @@
 // being written takes the previous sum from the bank's write data register instead of the stale read.
 // It also owns both banks' ports for the engine's load (read, then clear) and for the sweeps after a
 // core reset and after an abort, and drops beats up to a TLAST when it must find the start of a probe.
-// Whether a probe is open is kept through a core reset alone, so the rest of a probe that the reset
-// cut is dropped however the sender spaces its beats. A cfg reset clears that record.
+// Whether a probe is open is kept through a reset of either domain alone, so the rest of a probe that
+// a core reset cut is dropped however the sender spaces its beats. Both resets with no beat accepted
+// between them clear that record and end every drop.
 module probe_accumulator (
   input  logic              clk,
   input  logic              reset,
@@ -217,6 +218,45 @@ module probe_accumulator (
     end
   end
 
+  // Open probe record
+  // A reset is alone when a beat has been accepted since the other domain's last reset, and a beat
+  // taken on an edge where a reset acts counts before that reset. A reset alone leaves the record and
+  // any drop. Both resets with no beat between them, together or in either order, clear the record
+  // and end every drop, so the next beat starts a probe. The flags are settled by whichever reset
+  // comes first at power-up, so the second one settles the record.
+  logic beat_since_core_reset;
+  logic beat_since_cfg_reset;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      beat_since_core_reset <= 1'b0;
+    end
+    else if (beat_accept) begin
+      beat_since_core_reset <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (cfg_reset) begin
+      beat_since_cfg_reset <= 1'b0;
+    end
+    else if (beat_accept) begin
+      beat_since_cfg_reset <= 1'b1;
+    end
+  end
+
+  wire settle_by_cfg = cfg_reset & (reset | ~(beat_since_core_reset | beat_accept));
+  wire settle_by_core = reset & ~(beat_since_cfg_reset | beat_accept);
+
+  always_ff @(posedge clk) begin
+    if (settle_by_cfg | settle_by_core) begin
+      mid_probe <= 1'b0;
+    end
+    else if (beat_accept) begin
+      mid_probe <= ~probe_tlast;
+    end
+  end
+
   // Resync and abort tail
   logic resync_next;
   logic abort_tail_next;
@@ -234,8 +274,9 @@ module probe_accumulator (
     if (abort_sweep_end) begin
       abort_tail_next = mid_probe;
     end
-    if (cfg_reset) begin
+    if (settle_by_cfg) begin
       resync_next = 1'b0;
+      abort_tail_next = 1'b0;
     end
   end
 
@@ -247,19 +288,6 @@ module probe_accumulator (
     else begin
       resync <= resync_next;
       abort_tail <= abort_tail_next;
-    end
-  end
-
-  // Open probe record
-  // A core reset alone leaves it, and a beat taken on the edge where the reset acts still counts.
-  // Only a cfg reset can settle it at power-up, so a cfg reset clears it, alone or with the core
-  // reset, and the block then takes the stream to be between probes.
-  always_ff @(posedge clk) begin
-    if (cfg_reset) begin
-      mid_probe <= 1'b0;
-    end
-    else if (beat_accept) begin
-      mid_probe <= ~probe_tlast;
     end
   end
 
