@@ -183,8 +183,8 @@ Either reset can be applied alone, at any time:
   drop every set that was requested before it. The configuration registers
   and the twiddle table keep their values.
 * A ``cfg_clk`` reset alone returns the configuration registers to their
-  reset values, ends any AXI4-Lite access in progress without a response,
-  and clears the accumulator's record of an open probe. The chip must reset the AXI4-Lite master with it, or the master
+  reset values and ends any AXI4-Lite access in progress without a
+  response. The chip must reset the AXI4-Lite master with it, or the master
   waits for ever. A solve that has started keeps the configuration that it
   captured.
 
@@ -212,11 +212,13 @@ the new one stalls both streams. Sets leave in the order of their requests.
 
 The block accepts at most one probe beat every two cycles. After a core
 reset alone it drops the rest of a probe that the reset cut, however the
-burst receiver spaces the beats. A ``cfg_clk`` reset makes the block take
-the stream to be between probes, so across a reset of both domains, in
-either order, the receiver must begin a new probe with its first beat after
-the resets. The rest of a probe begun before them would be summed as a
-probe (see the interface specification, Resets).
+burst receiver spaces the beats. A reset of either domain alone, that is
+with a beat accepted since the other domain's last reset, leaves the
+block's view of the probe stream as it is. Both resets with no beat accepted
+between them, together or in either order, make the block take the stream
+to be between probes, so the receiver must then begin a new probe with its
+first beat after the resets. The rest of a probe begun before them would be
+summed as a probe (see the interface specification, Resets).
 
 Power
 -----

@@ -385,9 +385,10 @@ late, so an access that starts within 16 ``core_clk`` cycles after
 
 After a core reset the accumulator must find the start of a probe. It
 records whether a probe is open, that is whether the last beat it accepted
-had TLAST low, and a core reset alone leaves the record as it is. A beat
-accepted on the edge at which the reset acts counts in the record too.
-When the sweep ends with a probe open, beats are accepted and
+had TLAST low. A reset is alone when the block has accepted a beat since
+the other domain's last reset, and a beat accepted on an edge at which a
+reset acts counts before that reset, in the record too. A core reset alone
+leaves the record as it is. When the sweep ends with a probe open, beats are accepted and
 dropped up to and including the next TLAST and are not counted in
 ``DROPPED`` (``STATUS[9]`` is high meanwhile, and ``probe_tready`` can be
 high with an empty queue). The sender may pause between beats, as
@@ -395,25 +396,22 @@ AXI4-Stream allows. With no probe open, the next beat starts a probe, even
 when the sender raised it during the sweep. So after a core reset alone the
 block drops exactly the rest of the probe that the reset cut.
 
-A ``cfg_clk`` reset, alone or with a core reset, clears the record, so
-that no probe is open, and ends a drop of the rest of a cut probe
-(``STATUS[9]`` falls). It does not end the drop that follows an abort. A
-beat accepted while the cfg reset acts does not count in the record. Only a
-cfg reset can settle the record at power-up, because a core reset alone
-keeps it, and it does so in either order of the two resets. Once both
-resets have been applied, together or one after the other in either order
-with no beat accepted between them, and the sweep has ended, the next beat
+A ``cfg_clk`` reset alone leaves the record as it is, and a beat accepted
+while it acts counts in the record like any other. It also leaves any drop in progress, of the rest of a probe cut by
+a core reset or of the rest of a probe after an abort. Both resets, applied
+together or one after the other in either order with no beat accepted
+between them, clear the record and end every drop (``STATUS[9]`` falls).
+Once they have been applied and the sweep has ended, the next beat
 accepted starts a probe, even when the burst receiver raised it during the
-sweep, and no beat is dropped as the rest of a cut probe.
+sweep, and no beat is dropped as the rest of a cut probe. This settles the
+record at power-up in either order of the resets.
 
-The block thus takes the stream to be between probes when a cfg reset ends.
-If a probe was open then, and a core reset acts or an abort's sweep ends
-before the next beat is accepted, the rest of that probe is taken for a
-whole probe: its beats are summed for the head request when their modem
-matches, and it is counted at its TLAST like any probe. Across a reset of
-both domains the burst receiver must therefore begin a new probe with the
-first beat that it sends after the resets, as it does when it is reset with
-the block, and never send the rest of a probe that it began before them.
+Across a reset of both domains with no beat between them the burst
+receiver must therefore begin a new probe with the first beat that it
+sends after the resets, as it does when it is reset with the block, and
+never send the rest of a probe that it began before them. That rest would
+be summed for the head request when its modem matches, and counted at its
+TLAST like any probe.
 
 After a core reset the block also accepts and drops ``coef_in_*`` beats
 until its next ``coef_req_*`` handshake. The MAC must finish or drop every

@@ -399,8 +399,13 @@ A register group with a reset value opens its clock gate during reset.
        reset), the core status, counters and interrupt bits
    * - ``cfg_rst_n``
      - 8 ``cfg_clk`` cycles
-     - the AXI4-Lite slave, the configuration registers, the response
-       toggle and the accumulator's record of an open probe
+     - the AXI4-Lite slave, the configuration registers and the response
+       toggle
+
+Both resets with no probe beat accepted between them, together or in
+either order, also clear the accumulator's record of an open probe and end
+any drop of the rest of a probe. Either reset alone keeps both (interface
+specification, Resets).
 
 The lengths cover the four registers on the way in and the toggles' copies
 in the other domain, with margin.
