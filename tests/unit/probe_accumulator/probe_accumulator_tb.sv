@@ -146,9 +146,18 @@ module probe_accumulator_tb;
   int    gap_percent = 30;
   bit    hold_stream = 1'b0;
   bit    beat_at_reset = 1'b0;
+  bit    beat_at_cfg_reset = 1'b0;
   bit    send_one = 1'b0;
   beat_t presented;
   bit    took;
+
+  function automatic void present_next();
+    presented = stream.pop_front();
+    probe_tdata = {presented.excluded, presented.index, presented.q, presented.i};
+    probe_tuser = presented.modem;
+    probe_tlast = presented.last;
+    probe_tvalid = 1'b1;
+  endfunction
 
   initial begin
     probe_tvalid = 1'b0;
@@ -161,29 +170,24 @@ module probe_accumulator_tb;
         probe_tvalid = 1'b0;
       end
       if (!probe_tvalid && !hold_stream && stream.size() > 0 && $urandom_range(99) >= gap_percent) begin
-        presented = stream.pop_front();
-        probe_tdata = {presented.excluded, presented.index, presented.q, presented.i};
-        probe_tuser = presented.modem;
-        probe_tlast = presented.last;
-        probe_tvalid = 1'b1;
+        present_next();
       end
-      // One beat for the edge at which the reset acts, then the sender pauses
+
+      // One beat for the first edge of a reset that finds probe_tready high, then the sender pauses
       if (beat_at_reset && reset && probe_tready && !probe_tvalid && stream.size() > 0) begin
-        presented = stream.pop_front();
-        probe_tdata = {presented.excluded, presented.index, presented.q, presented.i};
-        probe_tuser = presented.modem;
-        probe_tlast = presented.last;
-        probe_tvalid = 1'b1;
+        present_next();
         beat_at_reset = 1'b0;
         hold_stream = 1'b1;
       end
+      if (beat_at_cfg_reset && cfg_reset && probe_tready && !probe_tvalid && stream.size() > 0) begin
+        present_next();
+        beat_at_cfg_reset = 1'b0;
+        hold_stream = 1'b1;
+      end
+
       // One beat while the stream is held
       if (send_one && !probe_tvalid && stream.size() > 0) begin
-        presented = stream.pop_front();
-        probe_tdata = {presented.excluded, presented.index, presented.q, presented.i};
-        probe_tuser = presented.modem;
-        probe_tlast = presented.last;
-        probe_tvalid = 1'b1;
+        present_next();
         send_one = 1'b0;
       end
     end
@@ -267,10 +271,17 @@ module probe_accumulator_tb;
   logic        reset_before = 1'b0;
   int          reset_edge_beats = 0;
   logic        cfg_reset_before = 1'b0;
+  int          cfg_reset_edges = 0;
   int          cfg_reset_beats = 0;
-  bit          last_take_in_cfg_reset = 1'b0;
+  int          cfg_first_edge_beats = 0;
+  int          last_beat_cfg_reset_edge = 0;
   int          beats_on_last_cfg_reset_edge = 0;
   int          beats_after_cfg_reset_edge = 0;
+
+  // Beats since each domain's last reset. Both start set, so that the first reset at power-up
+  // is taken as alone and the record stays unknown until the other reset has acted.
+  bit          beat_since_core_reset = 1'b1;
+  bit          beat_since_cfg_reset = 1'b1;
 
   // The unit's state is random until its first core reset has acted, so nothing is judged
   // before then. The pin has been low for six edges once the unit's outputs show the reset.
@@ -348,6 +359,14 @@ module probe_accumulator_tb;
     end
   endfunction
 
+  // Both resets with no beat between them
+  function automatic void clear_record();
+    ref_mid_probe = 1'b0;
+    ref_record_known = 1'b1;
+    ref_resync = 1'b0;
+    ref_abort_tail = 1'b0;
+  endfunction
+
   always @(posedge clk) begin
     core_pin_low_edges = rst_n ? 0 : core_pin_low_edges + 1;
     if (core_pin_low_edges >= 6) begin
@@ -356,6 +375,7 @@ module probe_accumulator_tb;
     reset_before <= reset;
     cfg_reset_before <= cfg_reset;
     took = probe_tvalid && probe_tready;
+    cfg_reset_edges = cfg_reset ? cfg_reset_edges + 1 : 0;
 
     if (armed) begin
       // Beats at the end of a cfg reset
@@ -377,16 +397,27 @@ module probe_accumulator_tb;
         reset_edge_beats++;
       end
       if (took) begin
-        last_take_in_cfg_reset = cfg_reset;
+        last_beat_cfg_reset_edge = cfg_reset_edges;
         if (cfg_reset) begin
           cfg_reset_beats++;
         end
+        if (cfg_reset_edges == 1) begin
+          cfg_first_edge_beats++;
+        end
       end
-      if (probe_tready && ((reset && reset_before) || ref_state == REF_SWEEP || ref_state == REF_ABORTING)) begin
+      // The abort's sweep is over in the cycle that shows abort_done, and with a drop under way
+      // the unit can take a beat on that edge
+      if (probe_tready && ((reset && reset_before) || ref_state == REF_SWEEP || (ref_state == REF_ABORTING && !abort_done))) begin
         fail($sformatf("probe_tready high in state %s", ref_state.name()));
       end
       if (dut.sum_ready && dut.stage_bypass) begin
         bypass_uses++;
+      end
+
+      // A beat taken on an edge at which a reset acts counts before that reset
+      if (took) begin
+        beat_since_core_reset = 1'b1;
+        beat_since_cfg_reset = 1'b1;
       end
 
       if (reset) begin
@@ -401,17 +432,19 @@ module probe_accumulator_tb;
           fail("accumulator_ready high during reset");
         end
 
-        // A core reset alone keeps the open-probe record, and a beat taken on the reset's first
-        // edge still counts
         if (took) begin
           ref_mid_probe = !probe_tlast;
         end
+        if (!beat_since_cfg_reset) begin
+          clear_record();
+        end
+        beat_since_core_reset = 1'b0;
       end
       else begin
         if (ref_state == REF_SWEEP && accumulator_ready) begin
           compare_bank(0, "after the reset sweep");
           compare_bank(1, "after the reset sweep");
-          // Before the first cfg reset the record is random, and the bench sends no beat then
+          // The bench sends no beat while the record is unknown
           ref_resync = ref_record_known && ref_mid_probe;
           ref_state = REF_IDLE;
         end
@@ -468,12 +501,12 @@ module probe_accumulator_tb;
       end
     end
 
-    // A cfg reset clears the record and ends a resync, also before the core's first reset.
-    // It is applied after the beat above, since a beat taken while it acts does not count.
+    // The cfg reset is handled also before the core's first reset, for the power-up orders
     if (cfg_reset) begin
-      ref_mid_probe = 1'b0;
-      ref_record_known = 1'b1;
-      ref_resync = 1'b0;
+      if (!beat_since_core_reset) begin
+        clear_record();
+      end
+      beat_since_cfg_reset = 1'b0;
     end
   end
 
@@ -622,11 +655,18 @@ module probe_accumulator_tb;
     rst_n = 1'b1;
   endtask
 
-  task automatic cfg_reset_alone();
+  task automatic cfg_reset_pulse();
     @(negedge clk);
     cfg_rst_n = 1'b0;
     repeat (16) @(negedge clk);
     cfg_rst_n = 1'b1;
+  endtask
+
+  task automatic wait_cfg_reset_end();
+    while (cfg_reset) begin
+      @(negedge clk);
+    end
+    repeat (2) @(negedge clk);
   endtask
 
   task automatic both_resets();
@@ -648,6 +688,9 @@ module probe_accumulator_tb;
       $display("CASE FAIL %s: %0d failed checks", name, errors - case_errors);
       stream.delete();
       hold_stream = 1'b0;
+      beat_at_reset = 1'b0;
+      beat_at_cfg_reset = 1'b0;
+      send_one = 1'b0;
       @(negedge clk);
       probe_tvalid = 1'b0;
       both_resets();
@@ -719,7 +762,7 @@ module probe_accumulator_tb;
         repeat (16) @(negedge clk);
         rst_n = 1'b1;
         repeat (400) @(negedge clk);
-        cfg_reset_alone();
+        cfg_reset_pulse();
       end
       "core_then_cfg_after_sweep": begin
         rst_n = 1'b0;
@@ -728,9 +771,9 @@ module probe_accumulator_tb;
         wait_ready();
         @(negedge clk);
         $display("power-up: resync_active %0d at the end of the sweep", resync_active);
-        cfg_reset_alone();
+        cfg_reset_pulse();
         if (resync_active) begin
-          fail("power-up: resync_active still high after a cfg reset alone");
+          fail("power-up: resync_active still high after the cfg reset");
         end
       end
       default: begin
@@ -742,6 +785,7 @@ module probe_accumulator_tb;
   // Scenarios
   int earlier_edge_beats;
   int earlier_cfg_reset_beats;
+  bit core_reset_alone;
 
   initial begin
     rst_n = 1'b1;
@@ -913,37 +957,45 @@ module probe_accumulator_tb;
 
     // A beat taken on the edge at which a core reset acts opens a probe.
     // The pin falls in a cycle with probe_tready high, and the reset acts four edges later, in
-    // the next cycle of that parity, where the sender places the beat.
-    start_request(1, 8'h53, 2);
-    push_range(8'h53, 0, 2047, 0, 0);
-    wait_stream_idle();
-    check_summed(1, "before the reset with a beat on its edge");
-    hold_stream = 1'b1;
-    beat_at_reset = 1'b1;
-    push_range(8'h53, 0, 2047, 0, 0);
-    earlier_edge_beats = reset_edge_beats;
-    @(negedge clk);
-    while (probe_tready) begin
+    // the next cycle of that parity, where the sender places the beat. In pass 1 a cfg reset
+    // comes first at a probe boundary, and only the beat makes the core reset alone.
+    for (int pass = 0; pass < 2; pass++) begin
+      start_request(1, 8'h53, 2);
+      push_range(8'h53, 0, 2047, 0, 0);
+      wait_stream_idle();
+      check_summed(1, "before the reset with a beat on its edge");
+      if (pass == 1) begin
+        cfg_reset_pulse();
+        wait_cfg_reset_end();
+      end
+      hold_stream = 1'b1;
+      beat_at_reset = 1'b1;
+      push_range(8'h53, 0, 2047, 0, 0);
+      earlier_edge_beats = reset_edge_beats;
       @(negedge clk);
+      while (probe_tready) begin
+        @(negedge clk);
+      end
+      core_reset();
+      if (reset_edge_beats != earlier_edge_beats + 1) begin
+        fail("no beat was taken on the reset's first edge");
+      end
+      check_resync(1'b1, "core reset with a first beat on its edge");
+      start_request(1, 8'h53, 1);
+      hold_stream = 1'b0;
+      wait_stream_idle();
+      push_range(8'h53, 0, 2047, 0, 0);
+      wait_done();
+      end_case(pass == 0 ? "core reset with a beat on its edge"
+                         : "core reset after a cfg reset with a beat on its edge");
     end
-    core_reset();
-    if (reset_edge_beats != earlier_edge_beats + 1) begin
-      fail("no beat was taken on the reset's first edge");
-    end
-    check_resync(1'b1, "core reset with a first beat on its edge");
-    start_request(1, 8'h53, 1);
-    hold_stream = 1'b0;
-    wait_stream_idle();
-    push_range(8'h53, 0, 2047, 0, 0);
-    wait_done();
-    end_case("core reset with a beat on its edge");
 
     // Core reset alone between probes, with the next probe raised during the sweep and a cfg
     // reset alone in the probe before
     start_request(0, 8'h51, 2);
     push_range(8'h51, 0, 2047, 0, 0);
     repeat (1000) @(negedge clk);
-    cfg_reset_alone();
+    cfg_reset_pulse();
     wait_stream_idle();
     check_summed(1, "after a cfg reset alone in a probe");
     core_reset();
@@ -994,17 +1046,19 @@ module probe_accumulator_tb;
     wait_done();
     end_case("both resets between probes");
 
-    // Cfg reset alone in an open probe, then a core reset before the next beat: the rest of the
-    // probe is summed whole. In the second pass the last beat before the pause is taken while
-    // the cfg reset acts, so it must not open the record again.
-    for (int pass = 0; pass < 2; pass++) begin
+    // Cfg reset alone in an open probe, then a core reset. With no beat after the cfg reset the
+    // pair clears the record, and the rest of the probe is summed whole. In pass 1 the last beat
+    // before the pause is taken while the cfg reset acts, so it still comes before that reset.
+    // In pass 2 one beat is taken after the cfg reset, which makes the core reset alone, and the
+    // rest is dropped in a resync.
+    for (int pass = 0; pass < 3; pass++) begin
       start_request(1, 8'h55, 2);
       push_range(8'h55, 0, 2047, 0, 0);
       push_cut(8'h55, 0, 1199);
-      if (pass == 0) begin
+      if (pass != 1) begin
         wait_stream_idle();
         check_summed(1, "before a cfg reset in a paused probe");
-        cfg_reset_alone();
+        cfg_reset_pulse();
       end
       else begin
         while (stream.size() > 600) begin
@@ -1012,7 +1066,7 @@ module probe_accumulator_tb;
         end
         earlier_cfg_reset_beats = cfg_reset_beats;
         fork
-          cfg_reset_alone();
+          cfg_reset_pulse();
           begin
             wait (cfg_reset);
             repeat (6) @(negedge clk);
@@ -1020,7 +1074,7 @@ module probe_accumulator_tb;
           end
         join
         repeat (10) @(negedge clk);
-        if (cfg_reset_beats == earlier_cfg_reset_beats || !last_take_in_cfg_reset) begin
+        if (cfg_reset_beats == earlier_cfg_reset_beats || last_beat_cfg_reset_edge == 0) begin
           fail("the last beat before the pause was not taken during the cfg reset");
         end
         check_summed(1, "after a cfg reset in a running probe");
@@ -1028,21 +1082,38 @@ module probe_accumulator_tb;
       compare_bank(1, "after a cfg reset alone in a probe");
       hold_stream = 1'b1;
       push_range(8'h55, 1200, 2047, 0, 0);
+      if (pass == 2) begin
+        wait_cfg_reset_end();
+        send_one = 1'b1;
+        while (send_one || probe_tvalid) begin
+          @(negedge clk);
+        end
+        if (last_beat_cfg_reset_edge != 0) begin
+          fail("the beat after the cfg reset was taken while it acted");
+        end
+      end
       repeat (20) @(negedge clk);
       core_reset();
-      check_resync(1'b0, "cfg reset in an open probe, then a core reset");
+      check_resync(pass == 2, "cfg reset in an open probe, then a core reset");
       start_request(1, 8'h55, 1);
       hold_stream = 1'b0;
+      if (pass == 2) begin
+        push_range(8'h55, 0, 2047, 0, 0);
+      end
       wait_done();
       load_whole_bank(1);
-      end_case(pass == 0 ? "cfg reset in a paused probe, then a core reset"
-                         : "cfg reset with a beat taken during it, then a core reset");
+      case (pass)
+        0: end_case("core reset after a cfg reset with no beat between clears the record");
+        1: end_case("core reset after a cfg reset with a beat taken during it clears the record");
+        default: end_case("core reset after a cfg reset with one beat between keeps the record");
+      endcase
     end
 
-    // One beat taken around the last edge of a cfg reset alone, then a core reset. The beat opens
-    // the record only when it is taken after the cfg reset, and then the rest is dropped.
-    // The core reset before each pass is released on either phase of cfg_clk, which sets the
-    // parity of the unit's beat cycles against the cfg reset's edges.
+    // One beat taken around the last edge of a cfg reset that follows a core reset, then a
+    // second core reset. A beat taken while the cfg reset acts comes before that reset, so the
+    // pair clears the record. A beat taken after it makes the second core reset alone, and the
+    // rest is dropped. The core reset before each pass is released on either phase of cfg_clk,
+    // which sets the parity of the unit's beat cycles against the cfg reset's edges.
     beats_on_last_cfg_reset_edge = 0;
     beats_after_cfg_reset_edge = 0;
     for (int pass = 0; pass < 8; pass++) begin
@@ -1059,7 +1130,7 @@ module probe_accumulator_tb;
       push_range(8'h59, 1, 2047, 0, 0);
       push_range(8'h59, 0, 2047, 0, 0);
       fork
-        cfg_reset_alone();
+        cfg_reset_pulse();
         begin
           wait (cfg_reset);
           repeat (13 + pass / 2) @(posedge clk);
@@ -1071,9 +1142,10 @@ module probe_accumulator_tb;
       end
       repeat (20) @(negedge clk);
 
+      core_reset_alone = last_beat_cfg_reset_edge == 0;
       core_reset();
-      check_resync(!last_take_in_cfg_reset, $sformatf("beat at the end of a cfg reset, pass %0d", pass));
-      start_request(0, 8'h59, last_take_in_cfg_reset ? 2 : 1);
+      check_resync(core_reset_alone, $sformatf("beat at the end of a cfg reset, pass %0d", pass));
+      start_request(0, 8'h59, core_reset_alone ? 1 : 2);
       hold_stream = 1'b0;
       wait_done();
       load_whole_bank(0);
@@ -1085,7 +1157,7 @@ module probe_accumulator_tb;
     end
     end_case("beats on both sides of a cfg reset's end");
 
-    // Cfg reset alone during a resync: the drop ends and the remaining beats form a probe
+    // Cfg reset alone during a resync: the drop goes on to the cut probe's TLAST
     start_request(0, 8'h56, 2);
     push_range(8'h56, 0, 2047, 0, 0);
     push_cut(8'h56, 0, 899);
@@ -1098,17 +1170,44 @@ module probe_accumulator_tb;
     if (!resync_active) begin
       fail("resync ended before the cut probe's TLAST");
     end
-    cfg_reset_alone();
+    cfg_reset_pulse();
+    wait_cfg_reset_end();
+    if (!resync_active) begin
+      fail("resync ended by a cfg reset alone");
+    end
+    push_range(8'h56, 1200, 2047, 0, 0);
+    wait_stream_idle();
     if (resync_active) begin
-      fail("resync_active still high after a cfg reset alone");
+      fail("resync still active after the cut probe's TLAST");
     end
     start_request(0, 8'h56, 1);
-    push_range(8'h56, 1200, 2047, 0, 0);
+    push_range(8'h56, 0, 2047, 0, 0);
     wait_done();
-    end_case("cfg reset alone during a resync");
+    end_case("cfg reset alone during a resync keeps the drop to the TLAST");
 
-    // Core reset alone in a paused probe, then a cfg reset alone during the sweep: no resync,
-    // and the rest of the probe, raised during the sweep, is summed whole
+    // Cfg reset after a core reset in a paused probe, with no beat between: the resync ends
+    // and the next probe is summed whole
+    start_request(1, 8'h5a, 2);
+    push_range(8'h5a, 0, 2047, 0, 0);
+    push_cut(8'h5a, 0, 699);
+    wait_stream_idle();
+    check_summed(1, "before a core reset and a cfg reset in its resync");
+    core_reset();
+    check_resync(1'b1, "core reset in a paused probe, before a cfg reset in its resync");
+    repeat (100) @(negedge clk);
+    cfg_reset_pulse();
+    wait_cfg_reset_end();
+    if (resync_active) begin
+      fail("resync_active still high after a core reset and a cfg reset with no beat between");
+    end
+    start_request(1, 8'h5a, 1);
+    push_range(8'h5a, 0, 2047, 0, 0);
+    wait_done();
+    load_whole_bank(1);
+    end_case("cfg reset after a core reset with no beat between ends the resync");
+
+    // Core reset alone in a paused probe, then a cfg reset during the sweep with no beat
+    // between: no resync, and the rest of the probe, raised during the sweep, is summed whole
     start_request(1, 8'h57, 2);
     push_range(8'h57, 0, 2047, 0, 0);
     push_cut(8'h57, 0, 899);
@@ -1116,7 +1215,7 @@ module probe_accumulator_tb;
     check_summed(1, "before a core reset and a cfg reset in its sweep");
     core_reset();
     repeat (400) @(negedge clk);
-    cfg_reset_alone();
+    cfg_reset_pulse();
     push_range(8'h57, 900, 2047, 0, 0);
     repeat (20) @(negedge clk);
     if (!probe_tvalid || accumulator_ready) begin
@@ -1127,7 +1226,59 @@ module probe_accumulator_tb;
     wait_done();
     end_case("core reset in a paused probe, cfg reset in its sweep");
 
-    // Cfg reset alone during an abort's sweep: the rest of the cut probe is summed whole
+    // Core reset alone in a paused probe, then a cfg reset with a beat of the resync on its first
+    // edge. That beat comes before the cfg reset, so the cfg reset is alone and the drop goes on
+    // to the TLAST. The core reset is released on either phase of cfg_clk. Where the beat can
+    // only land on a later edge, the cfg reset has ended the resync by then and the beat starts
+    // a probe.
+    cfg_first_edge_beats = 0;
+    for (int pass = 0; pass < 2; pass++) begin
+      start_request(0, 8'h5c, 2);
+      push_range(8'h5c, 0, 2047, 0, 0);
+      push_cut(8'h5c, 0, 799);
+      wait_stream_idle();
+      check_summed(1, "before a core reset and a cfg reset with a beat on its edge");
+      @(negedge clk);
+      if (cfg_clk != pass[0]) begin
+        @(negedge clk);
+      end
+      core_reset();
+      check_resync(1'b1, "core reset in a paused probe, before a cfg reset with a beat on its edge");
+      start_request(0, 8'h5c, 2);
+      hold_stream = 1'b1;
+      beat_at_cfg_reset = 1'b1;
+      push_cut(8'h5c, 800, 800);
+      push_range(8'h5c, 801, 2047, 0, 0);
+      push_range(8'h5c, 0, 2047, 0, 0);
+      cfg_reset_pulse();
+      wait_cfg_reset_end();
+      if (beat_at_cfg_reset) begin
+        fail("no beat was taken during the cfg reset");
+        beat_at_cfg_reset = 1'b0;
+      end
+      $display("cfg reset after a core reset, pass %0d: beat on edge %0d of the cfg reset", pass,
+               last_beat_cfg_reset_edge);
+      if (last_beat_cfg_reset_edge == 1) begin
+        if (!resync_active) begin
+          fail("resync ended by a cfg reset with a beat on its first edge");
+        end
+        push_range(8'h5c, 0, 2047, 0, 0);
+      end
+      else if (resync_active) begin
+        fail("resync_active still high after a cfg reset that acted before the beat");
+      end
+      hold_stream = 1'b0;
+      wait_done();
+      load_whole_bank(0);
+      end_case($sformatf("beat on the first edge of a cfg reset after a core reset, pass %0d", pass));
+    end
+    if (cfg_first_edge_beats == 0) begin
+      fail("no beat was taken on the first edge of a cfg reset");
+    end
+    end_case("beat on the first edge of a cfg reset after a core reset");
+
+    // Cfg reset alone during an abort's sweep: the rest of the cut probe is dropped after the
+    // sweep, and the probe after it is summed
     start_request(0, 8'h58, 3);
     push_range(8'h58, 0, 2047, 0, 0);
     push_cut(8'h58, 0, 999);
@@ -1135,14 +1286,86 @@ module probe_accumulator_tb;
     check_summed(1, "before an abort in a paused probe");
     abort_request();
     repeat (200) @(negedge clk);
-    cfg_reset_alone();
+    cfg_reset_pulse();
     wait_abort_done();
     start_request(0, 8'h58, 1);
     push_range(8'h58, 1000, 2047, 0, 0);
+    push_range(8'h58, 0, 2047, 0, 0);
     wait_done();
     load_whole_bank(0);
     check_bank_zero(0, "after the load");
-    end_case("cfg reset in an abort's sweep");
+    end_case("cfg reset alone in an abort's sweep keeps the abort drop");
+
+    // Core reset alone in a paused probe, an abort of a request started during the resync, and
+    // a cfg reset after the abort's sweep with no beat since the core reset. The pair ends both
+    // drops and the next probe is summed whole.
+    start_request(1, 8'h5b, 2);
+    push_range(8'h5b, 0, 2047, 0, 0);
+    push_cut(8'h5b, 0, 1099);
+    wait_stream_idle();
+    check_summed(1, "before a core reset, an abort and a cfg reset");
+    core_reset();
+    check_resync(1'b1, "core reset in a paused probe, before an abort");
+    start_request(1, 8'h5b, 3);
+    repeat (20) @(negedge clk);
+    abort_request();
+    wait_abort_done();
+    repeat (20) @(negedge clk);
+    cfg_reset_pulse();
+    wait_cfg_reset_end();
+    if (resync_active) begin
+      fail("resync_active still high after a cfg reset with no beat since the core reset");
+    end
+    start_request(1, 8'h5b, 1);
+    push_range(8'h5b, 0, 2047, 0, 0);
+    wait_done();
+    load_whole_bank(1);
+    check_bank_zero(1, "after the load");
+    end_case("cfg reset after an abort's sweep ends the abort drop");
+
+    // One beat of a new probe taken while a cfg reset acts opens the record like any other, so
+    // an abort after it drops the rest of that probe. In pass 0 the cfg reset is alone. In pass
+    // 1 it follows a core reset with no beat between, and the beat is taken after its first edge.
+    for (int pass = 0; pass < 2; pass++) begin
+      if (pass == 0) begin
+        start_request(1, 8'h5d, 3);
+        push_range(8'h5d, 0, 2047, 0, 0);
+        wait_stream_idle();
+        check_summed(1, "before a cfg reset with a beat during it");
+      end
+      else begin
+        core_reset();
+        check_resync(1'b0, "core reset before a cfg reset with a beat during it");
+        start_request(1, 8'h5d, 2);
+      end
+      hold_stream = 1'b1;
+      push_cut(8'h5d, 0, 0);
+      push_range(8'h5d, 1, 2047, 0, 0);
+      fork
+        cfg_reset_pulse();
+        begin
+          wait (cfg_reset);
+          repeat (4) @(negedge clk);
+          send_one = 1'b1;
+        end
+      join
+      wait_cfg_reset_end();
+      if (send_one || last_beat_cfg_reset_edge < 2) begin
+        fail($sformatf("the beat was not taken after the first edge of the cfg reset (edge %0d)",
+                       last_beat_cfg_reset_edge));
+        send_one = 1'b0;
+      end
+      abort_request();
+      wait_abort_done();
+      start_request(1, 8'h5d, 1);
+      hold_stream = 1'b0;
+      push_range(8'h5d, 0, 2047, 0, 0);
+      wait_done();
+      load_whole_bank(1);
+      check_bank_zero(1, "after the load");
+      end_case(pass == 0 ? "beat during a cfg reset alone opens the record for an abort"
+                         : "beat during a cfg reset after a core reset opens the record for an abort");
+    end
 
     if (dropped_seen != dropped_expected) begin
       fail($sformatf("probe_dropped pulsed %0d times, expected %0d", dropped_seen, dropped_expected));

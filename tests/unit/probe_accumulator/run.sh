@@ -48,8 +48,9 @@ for order in together cfg_then_core core_then_cfg_in_sweep; do
   done
 done
 
-# The record comes up open in about half the seeds, and only those end the sweep in a resync
-# for the cfg reset to stop, so this order runs twice as many and must see at least one
+# Only a seed whose random start has an open record that the core reset keeps ends the sweep in
+# a resync for the cfg reset to end. That is about one seed in four, so this order runs twice as
+# many and must see at least one.
 open_records=0
 for seed in 1 2 3 4 5 6 7 8 9 10 11 12 13 14 15 16; do
   run "core_then_cfg_after_sweep.$seed" +power_up=core_then_cfg_after_sweep \
