@@ -64,7 +64,8 @@
       "+test=resets",
       "+test=reset_cuts",
       "+test=power_up +order=cfg_first",
-      "+test=power_up +order=core_first"
+      "+test=power_up +order=core_first",
+      "+test=reset_alone"
     ]
   },
   "spec": "doc/specification.rst",

@@ -271,6 +271,9 @@ module peq_solver_tb;
   int probe_next = 0;
   int probe_stop = 0;
   int probe_gap_percent = 0;
+  int probe_idle_min = 0;
+  int probe_idle_max = 0;
+  int probe_idle = 0;
   int config_ready = 0;
   longint gate_wait_cycles = 0;
   bit probe_fire = 1'b0;
@@ -283,10 +286,14 @@ module peq_solver_tb;
     if (probe_fire) begin
       probe_next++;
       probe_tvalid = 1'b0;
+      if (probe_idle_max > 0)
+        probe_idle = $urandom_range(probe_idle_max, probe_idle_min);
     end
     if (!core_rst_n && !hold_in_reset)
       probe_tvalid = 1'b0;
-    if (!probe_tvalid && (core_rst_n || hold_in_reset) && probe_next < probe_stop) begin
+    if (probe_idle > 0)
+      probe_idle--;
+    else if (!probe_tvalid && (core_rst_n || hold_in_reset) && probe_next < probe_stop) begin
       if (stream_gate[probe_next] > config_ready)
         gate_wait_cycles++;
       else if ($urandom_range(99) >= probe_gap_percent) begin
@@ -1653,8 +1660,8 @@ module peq_solver_tb;
   localparam int CUT_BEAT = 1000;
   localparam int CUT_ENTRY = 200;
 
-  function automatic logic [31:0] head_value(int summed, logic [7:0] modem, int probes);
-    return {8'd0, 8'd0, 1'b1, 3'(summed), 1'b0, 3'(probes), modem};
+  function automatic logic [31:0] head_value(int summed, logic [7:0] modem, int probes, int sequence_number = 0);
+    return {8'd0, 8'(sequence_number), 1'b1, 3'(summed), 1'b0, 3'(probes), modem};
   endfunction
 
   function automatic void stream_probe(logic [7:0] modem, int beats);
@@ -2017,9 +2024,236 @@ module peq_solver_tb;
     end while (count !== 1);
   endtask
 
+  // Resets of one domain alone against the open-probe record and drops
+  localparam logic [7:0] ABORT_MODEM = 8'd52;
+  localparam logic [7:0] OTHER_MODEM = 8'd53;
+  localparam logic [7:0] DROP_MODEM = 8'd54;
+  localparam logic [7:0] BOTH_MODEM = 8'd56;
+  localparam int SWEEP_CYCLES = 2048;
+  localparam int ABORT_WAIT_CYCLES = 16;
+
+  task automatic wait_probe_beat(int beat);
+    longint start = core_cycle;
+    while (probe_next < beat) begin
+      @(negedge core_clk);
+      if (core_cycle - start > 40000)
+        stop($sformatf("probe beat %0d not taken: %s", beat, traffic_state()));
+    end
+  endtask
+
+  // ABORT of the head while it is being accumulated
+  task automatic abort_head(int sequence_number, string what, output longint start);
+    logic [1:0] response;
+    bit answered;
+    int latency;
+    csr_write(REG_ABORT, 32'(sequence_number), 4'hF, response, answered);
+    start = csr_start_cycle;
+    latency = int'(csr_end_cycle - csr_start_cycle);
+    $display("%s: %s: ABORT %s after %0d core cycles", run_name, what, outcome(answered, response), latency);
+    if (!answered || response !== OKAY)
+      fail($sformatf("%s: ABORT of sequence number %0d: %s, expected OKAY", what, sequence_number, outcome(answered, response)));
+    else if (latency < ABORT_WAIT_CYCLES)
+      fail($sformatf("%s: ABORT of a head being accumulated answered after %0d core cycles, expected %0d or more", what,
+                     latency, ABORT_WAIT_CYCLES));
+  endtask
+
+  // Reads STATUS until the stream reaches beat limit and fails on any read
+  // with resync low
+  task automatic check_resync_held(int limit, string what);
+    logic [31:0] status;
+    while (probe_next < limit) begin
+      read_status(status);
+      if (status[9] !== 1'b1) begin
+        fail($sformatf("%s: STATUS %08h at probe beat %0d, expected resync high until the TLAST", what, status, probe_next));
+        return;
+      end
+    end
+  endtask
+
+  // A whole probe of the head after the checked TLAST must be summed, which
+  // shows that the drop ended there
+  task automatic probe_after_drop(logic [7:0] modem, int sequence_number, string what);
+    stream_probe(modem, PROBE_BEATS);
+    probe_stop = stream_length;
+    wait_stream_sent();
+    core_wait(60);
+    reg_check(REG_HEAD, head_value(1, modem, 2, sequence_number), '1, {what, ": HEAD after a whole probe"});
+    reg_check(REG_DROPPED, '0, '1, {what, ": DROPPED after a whole probe"});
+  endtask
+
+  // A cfg reset alone while the receiver pauses in a probe, then an abort.
+  // The rest of the paused probe is dropped whatever its modem.
+  task automatic abort_after_cfg(logic [7:0] probe_modem);
+    string what = probe_modem == ABORT_MODEM ? "abort after a cfg reset alone" : "abort after a cfg reset alone, other modem";
+    logic [31:0] head;
+    longint abort_start;
+    int pause;
+    int delay;
+
+    fresh_block();
+    ensure_twiddles();
+    stream_probe(probe_modem, PROBE_BEATS);
+    reg_write(REG_PUSH, {21'd0, 3'd1, ABORT_MODEM});
+    reg_check(REG_STATUS, 32'h0000_0801, 32'h0000_0F1F, {what, ": STATUS after the PUSH"});
+
+    pause = $urandom_range(420, 20);
+    probe_stop = pause;
+    wait_stream_sent();
+    delay = $urandom_range(10, 0);
+    core_wait(delay);
+    cfg_reset_pulse();
+    $display("%s: %s: paused after beat %0d, cfg reset %0d cycles later", run_name, what, pause - 1, delay);
+
+    core_wait(20);
+    abort_head(0, what, abort_start);
+    probe_stop = PROBE_BEATS;
+    reg_write(REG_PUSH, {21'd0, 3'd2, ABORT_MODEM});
+
+    // The next beat waits for the end of the abort's sweep
+    wait_probe_beat(pause + 1);
+    $display("%s: %s: beat %0d taken %0d cycles after the ABORT started", run_name, what, pause, core_cycle - abort_start);
+    if (core_cycle < abort_start + SWEEP_CYCLES)
+      fail($sformatf("%s: beat %0d taken %0d cycles after the ABORT started, during the abort's sweep", what, pause,
+                     core_cycle - abort_start));
+
+    wait_stream_sent();
+    core_wait(60);
+    reg_read(REG_HEAD, head);
+    if (head !== head_value(0, ABORT_MODEM, 2, 1)) begin
+      fail($sformatf("%s: HEAD %08h after the TLAST of the paused probe, expected %08h", what, head,
+                     head_value(0, ABORT_MODEM, 2, 1)));
+      return;
+    end
+    reg_check(REG_DROPPED, '0, '1, {what, ": DROPPED after the TLAST of the paused probe"});
+    probe_after_drop(ABORT_MODEM, 1, what);
+  endtask
+
+  // A request for one probe, and a core reset with the receiver paused
+  // 300 to 800 beats into that probe
+  task automatic core_reset_in_probe(logic [7:0] modem, output int cut);
+    fresh_block();
+    ensure_twiddles();
+    stream_probe(modem, PROBE_BEATS);
+    reg_write(REG_PUSH, {21'd0, 3'd1, modem});
+    cut = $urandom_range(800, 300);
+    probe_stop = cut;
+    wait_stream_sent();
+    align_tick();
+    core_reset_pulse();
+    wait_after_release(40);
+  endtask
+
+  // A cfg reset alone while the rest of a probe cut by a core reset is
+  // being dropped, with beats arriving before, during and after it
+  task automatic drop_across_cfg();
+    string what = "drop across a cfg reset alone";
+    logic [31:0] head;
+    logic [31:0] status;
+    int cut;
+    int dropped;
+
+    core_reset_in_probe(DROP_MODEM, cut);
+    reg_write(REG_PUSH, {21'd0, 3'd2, DROP_MODEM});
+    reg_check(REG_HEAD, head_value(0, DROP_MODEM, 2), '1, {what, ": HEAD after the PUSH"});
+
+    // Rest of the cut probe
+    probe_idle_min = 1;
+    probe_idle_max = 6;
+    probe_stop = PROBE_BEATS;
+    dropped = $urandom_range(320, 20);
+    wait_probe_beat(cut + dropped);
+    read_status(status);
+    if (status[10] !== 1'b0 || status[9] !== 1'b1)
+      fail($sformatf("%s: STATUS %08h while the rest of the cut probe arrives, expected resync high after the sweep", what,
+                     status));
+    $display("%s: %s: cut after beat %0d, cfg reset after %0d beats dropped", run_name, what, cut - 1, probe_next - cut);
+    cfg_reset_pulse();
+    check_resync_held(PROBE_BEATS - 16, what);
+    wait_stream_sent();
+    probe_idle_min = 0;
+    probe_idle_max = 0;
+
+    core_wait(60);
+    read_status(status);
+    if (status[9] !== 1'b0)
+      fail($sformatf("%s: STATUS %08h after the TLAST of the cut probe, expected resync low", what, status));
+    reg_read(REG_HEAD, head);
+    if (head !== head_value(0, DROP_MODEM, 2)) begin
+      fail($sformatf("%s: HEAD %08h after the TLAST of the cut probe, expected %08h", what, head,
+                     head_value(0, DROP_MODEM, 2)));
+      return;
+    end
+    reg_check(REG_DROPPED, '0, '1, {what, ": DROPPED after the TLAST of the cut probe"});
+    probe_after_drop(DROP_MODEM, 0, what);
+  endtask
+
+  // A core reset cuts a probe and an abort follows the sweep. The cfg reset
+  // after the abort's sweep comes with no beat accepted since the core
+  // reset, so it is a reset of both domains.
+  task automatic abort_drop_both();
+    string what = "abort, then a reset of both domains";
+    longint abort_start;
+    int cut;
+    int gap;
+
+    core_reset_in_probe(BOTH_MODEM, cut);
+    reg_write(REG_PUSH, {21'd0, 3'd1, BOTH_MODEM});
+    core_wait(2400);
+    reg_check(REG_STATUS, 32'h0000_0A01, 32'h0000_0F1F, {what, ": STATUS with the rest of the cut probe awaited"});
+    abort_head(0, what, abort_start);
+
+    gap = $urandom_range(2800, 2300);
+    core_wait(gap);
+    cfg_reset_pulse();
+    $display("%s: %s: cut after beat %0d, cfg reset %0d cycles after the ABORT", run_name, what, cut - 1, gap);
+    if (probe_next != cut)
+      fail($sformatf("%s: a beat was taken between the core reset and the cfg reset: %s", what, traffic_state()));
+
+    // The receiver begins the symbol again
+    rewind_stream();
+    stream_length = 0;
+    stream_probe(BOTH_MODEM, PROBE_BEATS);
+    core_wait(20);
+    reg_check(REG_STATUS, '0, 32'h0000_0F1F, {what, ": STATUS after the cfg reset"});
+    reg_write(REG_PUSH, {21'd0, 3'd2, BOTH_MODEM});
+    probe_stop = PROBE_BEATS;
+    wait_stream_sent();
+    core_wait(60);
+    reg_check(REG_HEAD, head_value(1, BOTH_MODEM, 2, 1), '1, {what, ": HEAD after the new probe"});
+    reg_check(REG_DROPPED, '0, '1, {what, ": DROPPED after the new probe"});
+  endtask
+
+  task automatic test_reset_alone(string only);
+    string names [4] = '{"abort_after_cfg", "abort_after_cfg_other", "drop_across_cfg", "abort_drop_both"};
+    int errors_before;
+    bit found = 1'b0;
+    watchdog_cycles = 400_000;
+    load_case("reset");
+    foreach (names[i]) begin
+      if (only != "" && only != names[i])
+        continue;
+      found = 1'b1;
+      errors_before = error_count;
+      run_name = $sformatf("test=reset_alone case=%s", names[i]);
+      case (i)
+        0: abort_after_cfg(ABORT_MODEM);
+        1: abort_after_cfg(OTHER_MODEM);
+        2: drop_across_cfg();
+        default: abort_drop_both();
+      endcase
+      if (error_count == errors_before)
+        $display("%s: passed", run_name);
+    end
+    if (!found)
+      stop($sformatf("unknown case %s", only));
+    if (only == "")
+      run_name = "test=reset_alone";
+  endtask
+
   initial begin
     string test;
     string order;
+    string only = "";
     int seed = 1;
     // RTL assertions hold only once the resets have acted, and a random
     // start state trips them at time zero. power_on_reset and power_up turn
@@ -2033,6 +2267,7 @@ module peq_solver_tb;
     if ($value$plusargs("seed=%d", seed))
       void'($urandom(seed));
     void'($value$plusargs("cases=%s", case_root));
+    void'($value$plusargs("case=%s", only));
     if (!$value$plusargs("order=%s", order))
       order = "cfg_first";
     if (order != "cfg_first" && order != "core_first")
@@ -2049,6 +2284,7 @@ module peq_solver_tb;
       "sets": test_sets();
       "reset_cuts": test_reset_cuts();
       "power_up": test_power_up(order == "cfg_first");
+      "reset_alone": test_reset_alone(only);
       default: stop($sformatf("unknown test %s", test));
     endcase
     core_wait(20);

@@ -8,25 +8,14 @@ rtl=${UNIT_RTL_DIR:-$root/rtl}
 out=${UNIT_BUILD_DIR:-$root/build/unit}/powerup
 mkdir -p "$out"
 
-# RTL in design.json order and the macro models that sign-off simulates
-rtl_files=$(python3 -c '
-import json, sys
-for name in json.load(open(sys.argv[1]))["files"]:
-    print(sys.argv[2] + "/" + name.removeprefix("rtl/"))
-' "$root/design.json" "$rtl")
-macro_models=$(python3 -c '
-import sys, tomllib
-for macro in tomllib.load(open(sys.argv[1], "rb"))["macro"]:
-    for model in macro["model"]:
-        print(sys.argv[2] + "/" + model)
-' "$root/signoff/peq_solver.toml" "$root")
+sources=$(python3 "$root/tests/bench_files.py" "$rtl")
 
 # The bench compiles into one large coroutine that takes minutes to optimize,
 # and these runs are short, so the C++ is built without optimization.
 verilator --binary --timing --assert --timescale 1ns/1ps -j 2 -Wno-fatal \
   --x-initial unique -MAKEFLAGS OPT_FAST=-O0 \
   --top-module peq_solver_tb --Mdir "$out/obj" -o peq_solver_tb \
-  $rtl_files $macro_models "$root/tb/macros/ICGx2_ASAP7_75t_L.sv" "$root/tb/peq_solver_tb.sv" \
+  $sources "$root/tb/peq_solver_tb.sv" \
   > "$out/build.log" 2>&1 || { tail -40 "$out/build.log"; echo "FAIL power_up: build"; exit 1; }
 
 # Twenty random starts and all ones for each order. A random start leaves a

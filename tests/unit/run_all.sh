@@ -25,6 +25,7 @@ run east bash "$root/tests/unit/east/run.sh"
 run probe_accumulator bash "$root/tests/unit/probe_accumulator/run.sh"
 run control bash "$root/tests/unit/control/run.sh"
 run power_up bash "$root/tests/powerup/run.sh"
+run reset_alone bash "$root/tests/resetalone/run.sh"
 run transform_engine python3 "$root/tests/unit/transform_engine/run.py" --butterflies 1 2 4 --build "$UNIT_BUILD_DIR/transform_engine"
 
 echo "unit: $passed passed, $failed failed"
