@@ -187,14 +187,37 @@ Runs
        the sweep after both resets and pushed 30 cycles later, whose request
        must then start a solve.
      - S2
+   * - ``+test=reset_alone``, ``+case=NAME`` for one case
+     - Four cases, each after both resets together, check that a reset of
+       one domain alone keeps the open-probe record and any drop, and that
+       both resets with no beat between them clear them. In
+       ``abort_after_cfg`` the receiver pauses 20 to 420 beats into a probe
+       of modem 52, the head, and a cfg reset alone and an ``ABORT`` follow.
+       The ``ABORT`` must take 16 cycles or more, the next beat must wait
+       for the abort's sweep, and the rest of the probe must be dropped and
+       not counted (``HEAD`` 0x00018234 after a new request for two probes,
+       ``DROPPED`` 0). ``abort_after_cfg_other`` pauses in a probe of modem
+       53 instead, with the same outcome. In ``drop_across_cfg`` a core reset
+       cuts a probe of modem 54 after 300 to 800 beats, and a cfg reset
+       alone comes 20 to 320 beats into the drop of its rest, which arrives
+       with 1 to 6 idle cycles between beats. ``STATUS[9]`` must stay high
+       up to the TLAST and be low after it (``HEAD`` 0x00008236, ``DROPPED``
+       0). In ``abort_drop_both`` a core reset cuts a probe of modem 56, the
+       new head is aborted after the sweep, and a cfg reset follows the
+       abort's sweep with no beat accepted since the core reset. The probe,
+       sent again from its first beat, must be summed (``HEAD`` 0x00019238,
+       ``DROPPED`` 0). In the first three cases a whole probe after the
+       checked TLAST must then be summed. With no ``+case`` the run plays
+       all four.
+     - R8, S1, S2
 
 Results
 -------
 
 All runs below were made with Verilator 5.046 in the sign-off run
-``function4`` (``--only lock,design,bench,coverage,mutants``) on commit
-``d3dfea0`` (RTL of ``e8c6347``) at ``BUTTERFLIES`` = 2, with registers
-starting at zero.
+``function6`` (``--only lock,design,bench,coverage,mutants``) on the RTL of
+``40907b1`` and the bench of ``4f45a02`` at ``BUTTERFLIES`` = 2, with
+registers starting at zero.
 
 .. list-table::
    :header-rows: 1
@@ -204,46 +227,49 @@ starting at zero.
      - CPU time (s)
    * - ``+test=workload``
      - pass, ``solve_interval`` 16,450 cycles
-     - 0.6
+     - 0.9
    * - ``+test=cases``
      - pass, 10 sets
-     - 1.4
+     - 1.2
    * - ``+test=backpressure +seed=1``
      - pass, 5 sets
-     - 1.2
+     - 0.7
    * - ``+test=registers``
      - pass
      - 0.3
    * - ``+test=abort``
      - pass
-     - 0.7
+     - 0.6
    * - ``+test=sets``
      - pass, ``coef_in`` stalled at beat 4 while the new set was held
-     - 1.0
+     - 0.5
    * - ``+test=coef_reset``
      - pass
-     - 1.3
+     - 0.7
    * - ``+test=resets``
      - pass. A PUSH takes 10 ``core_clk`` cycles. A PUSH in the first cycle
        after a core reset alone answers SLVERR with no effect. Of the 12 core
        reset starts across a PUSH, 11 answered OKAY and 1 SLVERR.
-     - 2.8
+     - 1.4
    * - ``+test=reset_cuts``
      - pass. A ``TWIDDLE`` write answers SLVERR with the entry unchanged
        when ``core_rst_n`` falls up to the cycle of its handshake, and OKAY
        with the entry changed from one cycle after it. A ``TWIDDLE`` read
        answers SLVERR with zero data up to 2 cycles after its handshake.
-     - 0.9
+     - 0.7
    * - ``+test=power_up +order=cfg_first``
      - pass
      - 0.1
    * - ``+test=power_up +order=core_first``
      - pass
      - 0.1
+   * - ``+test=reset_alone``
+     - pass, all four cases
+     - 0.3
 
-Together the eleven runs take 10.3 s of CPU time. In ``function4``
-coverage reached 98.9% of lines (1,411 of 1,427) and 98.9% of branches (529
-of 535), and the benches caught 29 of 30 drawn mutants and 20 of 20 in
+Together the twelve runs take 7.3 s of CPU time. In ``function6``
+coverage reached 98.9% of lines (1,422 of 1,438) and 98.9% of branches (535
+of 541), and the benches caught 29 of 30 drawn mutants and 20 of 20 in
 control logic. One drawn mutant survives there, ``window_length[11]`` stuck
 at 0 in the noise count. It changes the count only for a window length above
 2048, where no tap lies outside the window, the noise sum is zero and
@@ -252,7 +278,8 @@ nothing is zeroed, so no input can show it.
 A random start matters for the power-up runs, so ``tests/powerup/run.sh``
 builds the bench with ``--x-initial unique`` and runs both orders from 20
 random starts (``+verilator+rand+reset+2``, seeds 1 to 20) and from all ones
-(``+verilator+rand+reset+1``). On ``e8c6347`` all 42 runs pass. On the RTL
+(``+verilator+rand+reset+1``). On ``e8c6347`` and on ``40907b1`` all 42 runs
+pass. On the RTL
 of release 1.1 (``56dc1c8``) all 42 fail: a random start left a probe open
 in seeds 12 and 20, and there, and in every run's repeat with a probe left
 open, the sweep ended in a resync (``STATUS`` 0x00000200, ``probe_tready``
@@ -261,11 +288,24 @@ high with an empty queue) and the first probe was dropped (``HEAD``
 Every one of the eleven runs was also run with that runner's build of
 ``d3dfea0`` from seeds 1 and 2 and from all ones, and all 33 passed.
 
-The bench does not cover scan or a ``BUTTERFLIES`` value other than 2. Scan
-shift and the four-state state after reset have checks of their own, on the
-layout's netlist (``tests/scanshift``) and the synthesized netlist
-(``tests/fourstate``). The four-state check runs the ports idle after each
-reset and has no traffic in it. Some behaviour is not visible at the ports,
-so the bench leaves it unchecked: which bank a request uses, and whether the
-tail of an aborted probe counts in ``DROPPED``. Writes to read-only registers
-are not tested.
+``tests/resetalone/run.sh`` builds the bench at 1, 2 and 4 butterflies and
+runs each ``reset_alone`` case from seeds 1 to 4, the last two from a random
+start. With the RTL of ``40907b1`` all 48 runs pass. With the RTL frozen
+before it (``e8c6347``) all 48 fail, each with the outcome that the earlier
+rule gave.
+The rest of the paused probe of modem 52 is summed after the abort
+(``HEAD`` 0x00019234), and that of modem 53 is counted as a dropped probe
+(``DROPPED`` 1). The cfg reset ends the drop of the cut probe of modem 54,
+so its rest is summed (``HEAD`` 0x00009236) and ``STATUS[9]`` falls early.
+The drop after the abort outlives the reset of both domains, so the new
+probe of modem 56 is dropped (``HEAD`` 0x00018238).
+
+The bench does not cover scan, and only ``reset_alone`` is run at a
+``BUTTERFLIES`` value other than 2. Scan shift and the four-state state
+after reset have checks of their own, on the layout's netlist
+(``tests/scanshift``) and the synthesized netlist (``tests/fourstate``). The
+four-state check runs the ports idle after each reset and has no traffic in
+it. Some behaviour is not visible at the ports, so the bench leaves it
+unchecked: which bank a request uses, and whether the tail of an aborted
+probe counts in ``DROPPED`` when no reset came before the abort. Writes to
+read-only registers are not tested.
