@@ -8,9 +8,9 @@ sign-off to hold: where the block goes, how it is clocked, reset, fed and
 tested, and what its timing models contain. Register and port behaviour is
 in the interface specification.
 
-Measured figures are taken from run G2 (sign-off run ``g2r2``, commit
-6fb1ea2), and are
-collected in the section `Figures of run G2`_ at the end, so that a later run
+Measured figures are taken from run G3 (sign-off run ``g3r``, commit
+63497de), and are
+collected in the section `Figures of run G3`_ at the end, so that a later run
 replaces them in one place. Everything else here follows from the specification and
 the scripts.
 
@@ -19,7 +19,7 @@ Views
 
 ``make views`` writes the hand-off views into ``build/flow/views`` from the
 final database ``build/flow/10_final.odb``. The LEF and the two Liberty
-files of release 1.0 are committed under ``views/`` (``make
+files of run G3 are committed under ``views/`` (``make
 views-release`` copies them there), and sign-off's ``rebuilt`` check holds
 them equal to the ones that a rebuild writes. GDS, netlist, SDC and SPEF
 are rebuilt by ``make views``.
@@ -133,7 +133,7 @@ Each clock has its own tree inside the block. The ``cfg_clk`` tree is much
 smaller, and buffers at its root bring its mean arrival at the registers to
 that of ``core_clk`` at the slow corner, so the chip must deliver the pins
 aligned rather than skewed. The insertion delay of each tree is in
-`Figures of run G2`_, and the Liberty models give its minimum and maximum
+`Figures of run G3`_, and the Liberty models give its minimum and maximum
 for each clock pin at their corner. The block was closed with every input,
 clock pins included, driven by a ``BUFx4_ASAP7_75t_L``, so the chip's clock
 drivers should give edges no slower than that.
@@ -225,7 +225,7 @@ Power
 
 The block has one supply pair, VDD and VSS, at 0.70 V at the typical corner
 and 0.63 V at the slow one. Its supply pins are the M9 straps. Power and
-current in `Figures of run G2`_ are sign-off's figures for the final
+current in `Figures of run G3`_ are sign-off's figures for the final
 netlist on the bench's sustained workload at the typical corner; the
 current per rail is that power divided by 0.70 V.
 
@@ -255,7 +255,7 @@ fakeram models' own power:
 The 16.8 mW of SRAMs makes the block's power, current and IR drop
 estimates.
 
-The IR-drop figures in `Figures of run G2`_ are the block's own static
+The IR-drop figures in `Figures of run G3`_ are the block's own static
 drop, from the M9 feed points listed under ``[power]`` in the sign-off
 configuration, which stand in for the chip's bumps. The specification limits the block to 3% per rail. The chip's own drop,
 from the bumps through its package and grid to those points, adds to the
@@ -411,7 +411,7 @@ through an SRAM. The SRAMs do bind inside the block. The fakeram Liberty has
 one typical view, which serves both corners with a 10% derate either way on
 its delay arcs and 10% added to its setup and hold times. The slack of every
 path into or out of an SRAM, and with it the block's worst setup and hold in
-`Figures of run G2`_, is therefore an estimate. So are the
+`Figures of run G3`_, is therefore an estimate. So are the
 power, current and IR drop (see `Power`_). The GDS has no layout inside the
 SRAMs, so DRC and LVS do not see them.
 
@@ -422,7 +422,7 @@ Scan is full. Every flop is a scan flop (``SDFH``) on one of 12 chains, each
 chain from ``scan_in[i]`` to ``scan_out[i]`` for i = 0 to 11. The chains
 are stitched after placement along a space-filling curve over the die, in
 slices of equal length, so their lengths differ by at most one flop (see
-`Figures of run G2`_). Within a chain the flops of each clock stay together,
+`Figures of run G3`_). Within a chain the flops of each clock stay together,
 and where a chain changes from one clock to the other a lockup latch
 (``scan_lockup_i``) lies between them. ``SDFH`` has only an inverting
 output, so data is inverted once per flop and a chain of odd length inverts.
@@ -442,50 +442,53 @@ flush and then a random pattern through every chain at the same time, and
 requires each output to be its input delayed by the chain's length and
 inverted by its parity. It also preloads every SRAM and fails if a word
 changes or an SRAM is enabled during shift. Timing in shift is sign-off's
-``shift`` mode. Its result for run G2 is in `Figures of run G2`_.
+``shift`` mode. Its result for run G3 is in `Figures of run G3`_.
 
-Figures of run G2
+Figures of run G3
 -----------------
 
-Run G2 carries the RTL of e8c6347. Its sign-off run ``g2r2`` is ``make
-signoff SIGNOFF_RECORD=--record`` at commit 6fb1ea2, with the own checks.
+Run G3 carries the RTL of 40907b1. Its sign-off run ``g3r`` is ``make
+signoff SIGNOFF_RECORD=--record`` at commit 63497de, with the own checks.
 Figures are with extracted parasitics.
 
 .. list-table::
    :header-rows: 1
 
    * - Figure
-     - Run G2
+     - Run G3
      - From
    * - ``core_clk`` insertion delay to the registers, SS
-     - 259.9 to 341.8 ps, mean 300.2 ps
+     - 252.9 to 346.3 ps, mean 306.4 ps
      - own clock check
    * - ``core_clk`` insertion delay to the registers, FF
-     - 157.8 to 210.3 ps, mean 183.0 ps
+     - 147.8 to 213.7 ps, mean 188.0 ps
      - own clock check
    * - ``cfg_clk`` mean insertion delay, SS and FF
-     - 300.1 ps and 194.5 ps
+     - 303.4 ps and 190.6 ps
      - own clock check
    * - SRAM clock pins, SS
-     - 261.1 to 334.1 ps
+     - 253.9 to 305.0 ps
      - own clock check
    * - Worst setup, every mode and corner
-     - +6.0 ps (``func``, SS)
+     - +17.8 ps (``func``, SS)
      - sign-off
    * - Worst hold, every mode and corner
-     - +8.2 ps (``func``, FF)
+     - +5.5 ps (``func``, FF)
+     - sign-off
+   * - Worst clock pin slew, TT
+     - 59.1 ps (limit 60 ps)
      - sign-off
    * - Power at TT on the workload, SRAM estimates included
      - 49.1 mW
      - sign-off
    * - Current per rail at TT
-     - 70.2 mA
-     - 49.12 mW / 0.70 V
+     - 70.1 mA
+     - 49.08 mW / 0.70 V
    * - Static IR drop, VDD
-     - 8.58 mV (1.23%)
+     - 9.63 mV (1.38%)
      - sign-off
    * - Static IR drop, VSS
-     - 7.18 mV (1.03%)
+     - 7.75 mV (1.11%)
      - sign-off
    * - Scan chains
      - 12 of 552 or 553 flops, one lockup latch
@@ -494,20 +497,10 @@ Figures are with extracted parasitics.
      - pass, every chain, no SRAM written or enabled
      - ``tests/scanshift``
    * - Cells placed
-     - 60,924
-     - sign-off
+     - 61,319
+     - own SLVT check
 
-The views of run G2 were held against the block by
+The views of run G3 were held against the block by
 ``scripts/check_views.py``: setup, hold, clock insertion, LEF pins and
-layers agree, and every clock-to-output arc is within 0.40 ps at SS and
-0.39 ps at FF at 1.44 fF.
-
-Not signed off
-~~~~~~~~~~~~~~
-
-Run G2 ends ``SIGNOFF PASS``, but the own clock check fails at FF:
-``cfg_clk``'s mean arrival is 11.5 ps after ``core_clk``'s, against the
-specification's 10 ps (-0.1 ps at SS). Paths between the clocks are timed
-with the arrivals as built and pass in every mode and corner, and the
-Liberty views give each clock pin's insertion delay as built.
-``signoff/pending`` lists the miss.
+layers agree, and every clock-to-output arc is within 0.39 ps at SS and
+0.37 ps at FF at 1.44 fF.

@@ -416,6 +416,26 @@ named). "Not recorded" means that the run's record gives no figure.
      - 0 router violations; sign-off ``routing``, ``drc`` and ``lvs`` passed
      - 8,582.4 (sign-off ``g2r2``)
      - ``g2_power_up.rst``
+   * - G3
+     - clean clone of 40907b1, every stage from synthesis, ``FLOW_THREADS=10``
+     - detailed route, ECO with 82 cells added and 24 swaps, every signal wire routed again, three ``cfg_clk`` balance swaps, final, GDS, views
+     - -0.6 (ECO stage, before repair); +8.9 final
+     - not recorded
+     - -9.1 (ECO stage, before repair, FF); -0.8 final and sign-off ``g3a`` (FF)
+     - 0 (global route)
+     - 0 router violations, 0 antenna (``eco_check.tcl``); sign-off ``g3a`` failed clock slew at TT (65.6 ps)
+     - 8,599.2 (sign-off ``g3a``)
+     - ``g3_reset_alone.rst``
+   * - G3b
+     - G3's ECO database, ``make layout views`` at 7d363b9 (trunk buffers and a hold miss swapped)
+     - six balance-stage swaps, final, GDS, views; record run ``g3r``
+     - +17.8 (sign-off ``g3r``)
+     - 0 (sign-off ``g3r``)
+     - +5.5 (sign-off ``g3r``, FF)
+     - as G3
+     - 0 router violations; sign-off ``routing``, ``drc`` and ``lvs`` passed
+     - 8,599.2 (sign-off ``g3r``)
+     - ``g3_reset_alone.rst``
 
 Sign-off runs
 -------------
@@ -527,3 +547,19 @@ Sign-off runs
      - 0783f71, on G2c's final database, by ``make signoff``
      - every check
      - passed: 30 passed, ``record`` within 2% of ``g2r2``; own checks 8 of 9, ``clock_tree_ff`` failed (``g2_power_up.rst``)
+   * - ``function5``
+     - 4f45a02's files before the runner's bench copy (RTL 40907b1)
+     - lock, design, bench, coverage, mutants
+     - failed: ``design`` (the bench overrode ``BUTTERFLIES``) and ``mutants`` (the bench did not build) (``g3_reset_alone.rst``)
+   * - ``function6``
+     - 4f45a02 (RTL 40907b1)
+     - lock, design, bench (twelve runs), coverage, mutants
+     - partial, all passed, one equivalent survivor (``doc/verification.rst``)
+   * - ``g3a``
+     - 6cc3919, on G3's final database
+     - every check
+     - failed: 27 passed; failed: slack (hold/func/FF -0.8 ps), clocks (slew at TT 65.6 ps), rebuilt (G2's views) (``g3_reset_alone.rst``)
+   * - ``g3r``
+     - 63497de, on G3b's final database, by ``make signoff``
+     - every check, ``--record``
+     - passed: 29 passed; record not applicable while recording; own checks 9 of 9 (``g3_reset_alone.rst``)

@@ -54,7 +54,7 @@ set swaps {}
 # Clock pin slew
 # The clock tree stage can leave a register on a trunk net, whose buffer drives leaf buffers
 # over a long span. In run G3 two registers sat on such nets, with 65.6 and 61.6 ps of clock
-# slew at TT against the specification's 60 ps, and 94.1 and 78.7 ps at SS, where the rest
+# slew at TT against sign-off's 60 ps, and 94.1 and 78.7 ps at SS, where the rest
 # of the registers stayed under 70 ps. The flow has no TT view, so a register clock pin over
 # 70 ps at SS gives its net's driver the next faster flavour, which keeps every wire.
 set clock_slew_limit 70
