@@ -563,3 +563,7 @@ Sign-off runs
      - 63497de, on G3b's final database, by ``make signoff``
      - every check, ``--record``
      - passed: 29 passed; record not applicable while recording; own checks 9 of 9 (``g3_reset_alone.rst``)
+   * - release run of G3
+     - 1919f56 (tag ``v1.2``), on G3b's final database rebuilt from the balance stage, by ``make signoff``
+     - every check, ``--release``
+     - passed: 30 passed, ``record`` within 2% of ``g3r``; own checks 9 of 9 (``g3_reset_alone.rst``)

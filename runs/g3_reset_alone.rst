@@ -199,6 +199,13 @@ passed, 0 failed``::
      - 14.27%
      - 10.57%
 
+The release run, ``make signoff SIGNOFF_RECORD=--release`` at 1919f56 (tag
+``v1.2``), built the balance stage and those after it again, since the
+balance script's comment had changed, with the same six swaps. It ended
+``SIGNOFF PASS peq_solver: 30 passed; not applicable: frozen, antenna,
+levels, faults``, with ``record`` within 2% of ``g3r``, and the own checks
+again 9 of 9.
+
 Setup and hold rest on the SRAMs' typical-only Liberty and are estimates.
 Sign-off's ``rtl`` check proved 20,736 of 20,739 compare points equal to the
 RTL of 40907b1 and left three to 20,000 random cycles, with no difference.

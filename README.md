@@ -19,10 +19,15 @@ SIGNOFF_RECORD=--record` at commit 63497de, ended `SIGNOFF PASS peq_solver:
 `own checks: 9 passed, 0 failed`. `signoff/pending` lists nothing. Figures
 below come from `g3r` unless a row names another.
 
-**Release 1.1** (commit 7c74042, tag `v1.1`, run G1) was the last release
-before G3. Its RTL (56dc1c8) has the power-up fault that G2 mended, and
-G2's RTL (e8c6347) has the fault of a cfg reset alone in mid-traffic that
-G3 mends. Release 1.0 is commit bd48aef, tag `v1.0`, run F2.
+**Release 1.2** is commit 1919f56, tag `v1.2`, run G3. Its release run,
+`make signoff SIGNOFF_RECORD=--release` at that commit on G3's database
+with the balance stage and those after it built again, ended `SIGNOFF PASS
+peq_solver: 30 passed; not applicable: frozen, antenna, levels, faults`,
+its `record` check within 2% of `g3r`, and `own checks: 9 passed, 0
+failed`. Release 1.1 (commit 7c74042, tag `v1.1`, run G1) has the power-up
+fault that G2 mended, and G2's RTL (e8c6347) the fault of a cfg reset alone
+in mid-traffic that G3 mends. Release 1.0 is commit bd48aef, tag `v1.0`,
+run F2.
 
 ## Targets and results
 
