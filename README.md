@@ -182,9 +182,9 @@ targets: `make views-release` (copies the views to `views/` for a release
 commit), `make cases`, `make place`, `make layout`, `make bench`, `make
 fourstate` and `make scanshift`.
 
-A clean-clone `.ci/run` of commit 09ad7f7 with an empty HOME passed in 697 s
-(12 minutes): tests 178 s, function checks 213 s, flow 636 s, floorplan
-40 s, early sign-off 59 s. The commits after it change only documents.
+A clean-clone `.ci/run` of commit 995e87f with an empty HOME passed in 643 s
+(11 minutes): tests 358 s, function checks 226 s, flow 584 s, floorplan
+39 s, early sign-off 57 s. The commit after it changes only this paragraph.
 
 Tools needed: the `signoff` command (the project's sign-off), OpenROAD-flow-
 scripts with OpenROAD, Yosys (read_slang built in) and KLayout, Verilator,
